@@ -1,0 +1,66 @@
+=======================
+Ojai-VMW design review
+=======================
+
+1 Findings
+==========
+
+The plan was reviewed twice before design work, by reading only. The table
+below gives each finding with its failing case, its severity, the fix as built,
+and the test or run that covers it. The result column is filled from the run
+named in the README; a blank result means the test has not been run yet.
+
+1.1 First review
+----------------
+
+===== ====================================================== ======== ================================================================= ========================================= ==========
+Item  Failing case                                           Severity Fix as built                                                      Test or run                               Result
+===== ====================================================== ======== ================================================================= ========================================= ==========
+R1    a 256-page write sends its data ahead of the           high     verdict store of 512 pages; at most 512 pages and 32 writes of    ``+test=order``: 256-page and 512-page
+      descriptor; a small verdict FIFO loses pages 33 on              data ahead (interface 4.4)                                        data ahead, response stall
+R2    a fill puts a line into a second way                   high     fill reads the set in all 16 macros and rewrites the way that     ``+test=alloc``; cache unit bench
+                                                                      holds the line; owners held 3 cycles after the cache write
+R3    a sequential first write into a line answers page      high     each context holds its own entry; a second first write to the     ``+test=alloc``: four first writes to
+      p+1 with page p's extent                                        line waits for the first and reads the leaf again                 one line
+R4    writes into a missing leaf each create a leaf          high     the directory line is owned from leaf creation to the link's      ``+test=alloc``: 2 and 256 writes into
+                                                                      write response; others wait and read again                        one missing leaf
+R5    128 contexts exceed the return path                    medium   ``CONTEXTS`` at most 100                                          ``+test=misses``: miss rate and return
+                                                                                                                                        path share
+R6    a reset of one domain corrupts the asynchronous FIFOs  high     request and acknowledge between domains; both halves cleared      ``+test=reset``; AXI unit bench
+                                                                      together; AW issued with its W beat
+R7    the 4-bit generation wraps onto cached words           high     the 16th volume write waits for idle and sweeps the cache         ``+test=config``
+R8    the zero detector restarts in mid-page after a reset   medium   beats discarded until the next start of page; ORDER_ERROR         ``+test=reset``
+R9    gated flops miss the synchronous reset                 high     ``vmw_clock_gate`` opens while its reset is asserted              ``+test=reset`` from random start
+                                                                                                                                        states (gate-level runs of sign-off)
+R10   descriptor and error corner cases                      medium   each outcome in interface section 5                               ``+test=range``, ``+test=alloc``
+R11   port-register skew binds the port budgets              medium   port registers of each clock on their own balanced branches       clock-tree report per corner
+R12   thin M6 over the macro row breaks the IR budget        high     M6 strap pairs at most 20 um apart over the row                   sign-off IR drop
+R13   pins on layers that macros obstruct                    medium   north pins on M5; pin script rejects an obstructed pin            pin script failure case
+R14   hold padding on macro inputs                           low      hold buffers on macro inputs counted in the size                  hold buffer count after repair
+R15   pass-through slew over the macro row                   medium   repeaters in the channels and row bays                            placed and routed slew on the 576 nets
+===== ====================================================== ======== ================================================================= ========================================= ==========
+
+1.2 Second review
+-----------------
+
+===== ====================================================== ======== ================================================================= ========================================= ==========
+Item  Failing case                                           Severity Fix as built                                                      Test or run                               Result
+===== ====================================================== ======== ================================================================= ========================================= ==========
+S1    a READ after a write's response hits the old           high     a write's response waits for its cache update                     ``+test=alloc``: read after write
+      UNMAPPED word while the update waits in the queue                                                                                 response with the fill queue busy
+S2    after ``rst_noc_n`` alone, an old read response        high     the slave is reset with ``rst_noc_n`` and drops what was          bench DRAM model follows the rule;
+      answers a new walk with the same ID                             outstanding (interface section 7)                                 ``+test=reset``
+S3    a parity error leaves a line in two ways               high     the fill searches all four banks, parity ignored                  cache unit bench with a corrupted word
+S4    a write waiting for a context allocates a second time  high     the miss stage never waits: pages are issued only with a          ``+test=alloc``: two first writes to one
+                                                                      context reserved; allocation needs ownership of the line          page with all contexts busy
+S5    short writes overflow the run FIFO                     high     second limit: at most 32 writes with data ahead                   ``+test=order``: 32 and 33 single-page
+                                                                                                                                        writes ahead
+===== ====================================================== ======== ================================================================= ========================================= ==========
+
+2 Left open by the review
+=========================
+
+A deferred allocation waits in its own context and never blocks the return
+path. The miss benchmark counts only walks that issued their own reads. Several
+allocations run in parallel on different lines; first writes to one line are
+written one after the other.

@@ -1,0 +1,289 @@
+==============================
+Ojai-VMW specification
+==============================
+
+1 Design
+========
+
+Ojai-VMW is the thin-provisioning volume map walker of the storage-array
+controller. It translates host requests into physical page entries through a
+three-level tree in DRAM, allocates a page on its first write, and marks
+all-zero pages without allocation. The controller places two copies, one per
+host complex. The external behaviour is given in the interface document; this
+document gives the units, pipeline, memories, floorplan, clocking and power
+that implement it. Where it differs from the architecture plan, section 12
+lists the difference.
+
+1.1 Units
+---------
+
+The RTL has one module per file. The top level ``ojai_vmw`` instantiates the
+units below.
+
+================== =================================================================
+Unit               Function
+================== =================================================================
+vmw_front          input register, decode, configuration, volume table, range check,
+                   page sequencer, verdict pop, hit and miss decision
+vmw_cache          16 cache macros as 4 banks by 4 ways, per-way compare and parity,
+                   fill and update queue, sweep
+vmw_walk           walk engine: context memory, read issue, return path, completion,
+                   cache queue push; contains vmw_match and vmw_alloc
+vmw_match          one entry per context in flops: state, key and result; the miss,
+                   allocation and return searches
+vmw_alloc          free ring, extent grant, AXI write requests
+vmw_zero           zero detector and verdict store
+vmw_pass           the two pass-through stages
+vmw_rsp            response FIFO with two write ports
+vmw_axi            clock crossing to the AXI4 port, zero-burst generator, reset handshake
+vmw_async_fifo     Gray-pointer asynchronous FIFO
+wrappers           vmw_sram_256x128, vmw_sram_128x64, vmw_sram_256x64, vmw_clock_gate,
+                   vmw_sync, vmw_reset_sync
+================== =================================================================
+
+2 Lookup pipeline
+=================
+
+A hit returns five cycles after its descriptor handshake. Cycle numbers count
+from the handshake edge (edge 0); edge N ends cycle N - 1.
+
+===== ============================================================================
+Cycle Work
+===== ============================================================================
+0     descriptor register, decode, length check, LBA + length in 33 bits
+1     page sequencer drives the volume-table and bank addresses (``lk1_*``)
+2     volume table and one bank (4 ways) read; size compare; per-way tag, volume
+      and parity compare beside each macro (``lk2_*``)
+3     way select and generation compare (``lk3_*``); hit, error or miss decision
+4     response register (``vmw_rsp``) and miss register (``vmw_match``); search
+      of the match table by the miss
+5     response FIFO or output register written at edge 5; ``rsp_valid`` rises
+===== ============================================================================
+
+Nothing in cycles 2 to 4 stalls. The sequencer issues a page only when the
+response FIFO has room (``rsp_room``), the walk engine has a context for it
+(``ctx_room``), and the cache is not claimed by a fill (``fill_claim``).
+``rsp_room`` and ``ctx_room`` count every page still in cycles 1 to 4, so a
+page that reaches cycle 2 always finds its response slot and, on a miss, its
+context.
+
+The range check is the sum of LBA and length in 33 bits, one bit wider than
+its operands. It passes when the sum is at most the volume's size, so a sum
+that equals the size passes and a sum above 2^32 - 1 fails.
+
+2.1 Hit and miss
+----------------
+
+At cycle 3 a cache word hits when it is valid, its parity is good, and its
+volume, tag (LBA[31:10]) and generation equal the request's. The decision is:
+
+============ ================================= ===============================
+Request      Cache                             Decision
+============ ================================= ===============================
+READ         hit                               response from the word
+READ         miss                              miss
+WRITE        hit MAPPED, or ZERO with zero     response from the word
+WRITE        hit UNMAPPED, or ZERO not zero    miss with ``mis_cached`` set
+WRITE        miss                              miss
+error        any                               error response
+============ ================================= ===============================
+
+A miss with ``mis_cached`` carries the cached entry and leaf page, so it can
+allocate without reading the tree again.
+
+3 Map cache
+===========
+
+Bank = LBA[1:0], set = LBA[9:2]. A line is the four pages that share
+LBA[31:2]; one 32-byte leaf beat carries it, and it sits in one way of all
+four banks.
+
+======= ============= ===================================================
+Bits    Field         Use
+======= ============= ===================================================
+0       valid
+4:1     generation    volume generation when written
+12:5    volume
+34:13   tag           LBA[31:10]
+98:35   entry         64-bit page entry
+126:99  leaf          leaf page number, for allocation from a hit
+127     parity        even parity over bits 126:1
+======= ============= ===================================================
+
+Fills and allocation updates pass through one ordered queue of four entries.
+Each takes the macros for a read of the set in all 16 macros (edge A), leaves
+edge A + 1 free for a lookup, and writes at edge A + 2. The way chosen is the
+one in which any bank holds the line (valid, same volume and tag, parity
+ignored), else the first way that is invalid in bank 0, else a round-robin
+victim. A fill writes the four entries of the line into that way of every
+bank. An update writes one entry into the bank of its page, and nothing when
+no way holds the line. ``cq_done`` names the context one cycle after the
+write edge. A word with a parity error counts, misses, and is rewritten by the
+fill that follows.
+
+``fill_claim`` is a register: when it is high in a cycle, the sequencer does
+not drive ``lk1_valid`` in that cycle.
+
+4 Walk engine
+=============
+
+4.1 Contexts
+------------
+
+``CONTEXTS`` (planned 96, accepted 32 to 100) sets the number of walk
+contexts. Each context holds one request page from its miss until its
+response. The match table (flops) holds per context:
+
+============== ======= ==========================================================
+Field          Bits    Use
+============== ======= ==========================================================
+state          5       section 4.2
+own            1       the context owns its line: searches see it
+dirnode        1       the owned key is the directory line (leaf creation)
+write, zero    2       WRITE request; its zero verdict
+vol, lba       8, 32   key: volume and LBA[31:2] (line); LBA[31:11] (directory line)
+gen            4       volume generation at lookup, for the fill
+root           28      root page, for a restart from the root
+level, node    2, 28   next level to read and its node page; the leaf page after
+                       the leaf is known
+entry          64      the page entry found; during allocation the new entry
+aux            28      the new leaf page during leaf creation
+status         4       response status once known
+waitfor        7       the owner that a waiting context follows
+wkind          2       AXI write in progress: entry, zero burst or link
+hold           2       cycles still to keep an owner after its cache write
+============== ======= ==========================================================
+
+The context memory (two fakeram7_128x64, context c in bank c[0], row
+c[6:1]) holds the fields needed only at the response: tag and page index. It
+is written at edge 5 of the miss and read once at completion. The completion
+reads only the bank that the miss does not write in the same cycle.
+
+4.2 Context states
+------------------
+
+================= ===================================================================
+State             Meaning and exits
+================= ===================================================================
+FREE              unused
+WALK_ISSUE        owner with a read to issue at ``level``; the read arbiter sends AR
+WALK_WAIT         read outstanding; on its R beat: error: MEMORY_ERROR, DONE. Root:
+                  valid: DIR, else NO_DIRECTORY, DONE. Directory: valid: LEAF;
+                  invalid: READ gives UNMAPPED, DONE; WRITE goes to CREATE_CHECK.
+                  Leaf: takes its entry, pushes the line as a fill, FILL_WAIT; every
+                  context waiting for it takes its own entry in the same cycle
+FILL_WAIT         on ``cq_done``: WRITE needing an entry write: ALLOC_CHECK; else
+                  DONE with ``hold``
+WAIT_OWNER        attached to a walking owner: takes its entry at the owner's leaf
+                  return (then as an owner at FILL_WAIT, but DONE at once, or
+                  RESTART_WAIT for a WRITE needing an entry write); RESTART at the
+                  owner's release
+RESTART_WAIT      waits for ``waitfor`` to be released, then RESTART
+RESTART           the allocation port searches; no blocking owner: own the line and
+                  read again (the leaf if known, else the root); else RESTART_WAIT
+CREATE_CHECK      the allocation port searches the directory line; clear: take an
+                  extent for the leaf (NO_SPACE, DONE if none) and write the zero
+                  burst; else give up ownership and RESTART_WAIT
+ALLOC_CHECK       the allocation port searches the line; clear: zero verdict gives a
+                  ZERO entry, else take an extent (NO_SPACE, DONE if none); write the
+                  entry; else give up ownership and RESTART_WAIT
+WRITE_ISSUE       the write arbiter sends AW (and W)
+WRITE_WAIT        on B: error: MEMORY_ERROR, DONE. Zero burst: write the link. Link:
+                  the new leaf becomes the node, ``dirnode`` clears, ALLOC_CHECK.
+                  Entry: UPDATE_ISSUE
+UPDATE_ISSUE      the update is pushed into the cache queue
+UPDATE_WAIT       on ``cq_done``: DONE with ``hold``
+DONE              response pending; picked when ``hold`` is 0 and ``cpl_room``;
+                  an owner is released at the pick
+================= ===================================================================
+
+4.3 Searches
+------------
+
+Three searches run in every cycle.
+
+- Miss search (cycle 4, from the miss register). A READ matches owners of its
+  line that are not directory nodes. A WRITE also matches directory nodes of
+  its directory line. A match with an owner that is walking attaches the new
+  context (WAIT_OWNER); a match with an owner whose leaf beat returns in that
+  cycle takes the entry from the beat; a match with an owner past its leaf
+  return, or with a directory node, waits for its release (RESTART_WAIT); an
+  owner released in that cycle gives RESTART. No match: a READ or uncached
+  WRITE becomes the owner of a new walk from the root; a cached WRITE becomes
+  the owner of its line at ALLOC_CHECK.
+- Allocation search (one context a cycle, round-robin over RESTART,
+  CREATE_CHECK and ALLOC_CHECK). It matches any other owner of the same line,
+  and any directory node of the same directory line. It also loses to the miss
+  search of the same cycle when the two keys meet.
+- Return search. The leaf beat of owner o completes every context with
+  ``waitfor`` = o in WAIT_OWNER.
+
+Releases (the pick of an owner, or an owner giving up) are broadcast by
+context number; at most two happen in a cycle.
+
+An owner stays visible for ``HOLD_CYCLES`` (3) cycles after its cache write,
+which covers the two cycles from a cache read to the miss search. Because
+cycles 2 to 4 never stall, no lookup that read the cache before the write can
+reach the search after the owner has gone.
+
+4.4 Free ring and writes
+------------------------
+
+The free ring is a 256x64 macro used as a circular buffer of 28-bit extents,
+with the head word prefetched into a register so that a grant takes no cycle.
+A push with the ring full is refused (NO_SPACE). Entry writes are one beat with
+the entry in lane LBA[1:0] of the 32-byte beat and the strobes of that lane.
+The zero burst is one AW of 128 beats; the map-memory side generates its data.
+
+5 Zero detector
+===============
+
+The detector watches pass-through stage 1. It ORs each beat in two pipelined
+cycles and accumulates a page from start to end. The verdict store holds one
+zero bit per page for 512 pages and a FIFO of 32 runs (tag, first index,
+count). A page that continues the newest run extends it; any other starts a
+run. The front end sees the oldest verdict (tag, index, zero) and pops it.
+After a core reset the detector discards beats until the next start of page.
+
+6 Responses
+===========
+
+The response FIFO holds 16 words and takes a hit word and a completion word in
+the same cycle. ``rsp_room`` is high while at most 8 words are held or in
+flight, and ``cpl_room`` while at most 10.
+
+7 Map-memory port
+=================
+
+Five asynchronous FIFOs cross between the clocks: AR (core to noc), AW and W
+(core to noc, written together), R and B (noc to core). Each has Gray
+pointers through ``vmw_sync``. An AW is issued only with its W beat, or for a
+zero burst with the generator ready. The noc side counts outstanding reads and
+writes.
+
+7.1 Reset handshake
+-------------------
+
+A reset of one domain reaches the other by a request and acknowledge. The
+other domain finishes the bursts that it started, drops the responses that
+belong to the reset domain, clears its half of every FIFO, then acknowledges;
+the reset domain clears its half while in reset. The port (``axi_up``) comes
+up once both requests have dropped. A map-memory reset also gives the core a
+one-cycle ``axi_flush``, which ends every walk and write in flight with
+MEMORY_ERROR.
+
+====================== =============================== ===============================
+Reset                  Minimum assertion               Reason
+====================== =============================== ===============================
+rst_core_n             64 clk_core cycles              two-flop synchronizer, pipeline
+                                                       clear, and the far side's view
+rst_noc_n              64 clk_noc cycles               as above
+====================== =============================== ===============================
+
+7.2 Resets and clock gates
+--------------------------
+
+Each reset is synchronized in its own domain by ``vmw_reset_sync`` and used as
+a synchronous reset, so every flop can be a scan flop. In test mode the
+synchronizer passes the port reset through. ``vmw_clock_gate`` opens while its
+domain's reset is asserted, so every gated flop sees the reset.
