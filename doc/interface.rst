@@ -300,6 +300,6 @@ Number Counter          Counts
 1      walks            walks started
 2      allocations      extents taken from the free ring
 3      parity errors    cache words found with bad parity
-4      zero pages       pages made ZERO
+4      zero pages       WRITE pages with an all-zero verdict that pass the range and verdict checks
 5      free extents     extents in the free ring (a level, not a count)
 ====== ================ ==================================================
