@@ -18,7 +18,8 @@ AXI4 map-memory port. The clocks are asynchronous to each other.
 =======
 
 All ports except clocks and resets are timed to the clock in the table below.
-Inputs and outputs are registered at the block edge.
+Outputs come straight from registers. Inputs reach a register, or a FIFO's
+storage and flags, through a few gates within their budget.
 
 ============== ===== ======= ========= =====================================================
 Port           Dir   Width   Clock     Function
