@@ -1,0 +1,119 @@
+==================
+Ojai-VMW floorplan
+==================
+
+1 Outline
+=========
+
+The block is a rectangle of 2.5:1, long side east to west. Its core holds the standard
+cells and the 20 memory macros at 62% utilization, counted as the area of the synthesized
+cells plus the macros over the core area. ``flow/floorplan.tcl`` computes the outline from
+the netlist, with an even number of rows (0.27 um) and a width on the site grid (0.054 um),
+and leaves 1.08 um between core and die for the pins. The scan flops, which replace the
+plain flops after that, raise the utilization by about three points.
+
+The macro row sets the least width, as the following table shows.
+
+======================= ========== ============================================
+Part                    Width (um) Content
+======================= ========== ============================================
+west column             12         input logic beside the volume table's pins
+volume table            16.72      ``u_front/u_voltable``, R0, pins west
+cache banks 0 to 3      4 x 86.88  two facing pairs a bank
+east column             12 or more the rest of the core width
+======================= ========== ============================================
+
+A bank pair is a way in MY, an 8 um channel, and a way in R0, so both macros' pins (M4, on
+the west edge of an R0 macro) face the channel. Pairs meet back to back with 2 um between
+them. The row needs 388.2 um, and the synthesized area of the plan (about 12,500 um2 of cells
+and 25,300 um2 of macros) gives a core of about 390 x 155 um.
+
+2 Macros
+========
+
+The 17 large macros (fakeram_256x128) stand in one row whose north edge is that of the core,
+with the origin on the M4 pitch (0.048 um) so that the pins lie on tracks. The two context
+memories (``u_walk/u_ctxmem0`` and ``u_ctxmem1``, fakeram7_128x64) and the free ring
+(``u_walk/u_alloc/u_ring``, fakeram_256x64) stand against the row's south side, each under
+the R0 way of a pair (bank 1 way 3, bank 2 way 1, bank 2 way 3). They are turned MY, so their
+pins face east into the open area under the next pair, and none blocks a channel. A halo of
+1 um keeps rows off every macro, and soft placement blockages of 8 x 12 um over each channel's
+south end keep global placement from crowding the wires that leave the channel.
+
+The scripts find each macro by its instance path and check its master, and stop on any macro
+that the plan does not name.
+
+3 Pins
+======
+
+Ports are placed by edge, as the following table shows.
+
+====== ============================== ============== ===================================
+Edge   Ports                          Layers         Position
+====== ============================== ============== ===================================
+west   ``req_*``                      M4, M6         beside the macro row
+west   ``pt_in_*``                    M4, M6         below the macro row
+east   ``rsp_*``                      M4, M6         beside the macro row
+east   ``pt_out_*``                   M4, M6         below the macro row
+south  ``axi_*``                      M3, M5         whole edge
+north  clocks, resets, scan, test     M5             middle 80%, chain by chain
+====== ============================== ============== ===================================
+
+The macros obstruct M1 to M4, so north pins are on M5 only. ``flow/pins.tcl`` fails on a
+pin whose layer is not its edge's, or whose first 5 um towards the core cross a macro that
+blocks its layer.
+
+4 Power grid
+============
+
+The grid runs from M1 rails, doubled on M2, through straps on M5 to M9. M8 and M9 are the
+block's supply pins, and signals stay on M1 to M7. The macros' supply pins are M4 rails
+across their width, which the M5 straps join through vias.
+
+The grid is sized for 2.5 W/mm2 over the logic and 3 W/mm2 over the macro row, at 0.63 V:
+3.97 and 4.76 A/mm2. The static drop must stay under 2.5% of the supply, 15.75 mV on each of
+VDD and VSS. Each level carries the current of its own area to the straps of the level above,
+which are taken as ideal, so its drop is J s r L^2 / 8, with J the current density, s the
+strap pitch of the level, r its resistance per um and L the pitch of the level above. The
+sheet resistances are those of the platform's RC values (M1 1.27, M2 0.83, M5 0.46, M6 0.38,
+M7 0.40, M8 0.34, M9 0.36 ohm a square). The sum of the levels' worst drops bounds the drop,
+as the following table shows.
+
+=========== ========== ========== =========== ============ ============
+Level       Width (um) Pitch (um) Next pitch  Logic (mV)   Macros (mV)
+=========== ========== ========== =========== ============ ============
+M1 + M2     0.018      0.54       5.4         0.22         0.26
+M5          0.120      5.4        10.8        1.21         1.45
+M6          0.544      10.8       21.6        1.74         2.09
+M7          0.544      21.6       10.8        0.92         1.11
+M8          1.600      10.8       21.6        0.52         0.63
+M9          1.600      21.6       pins        0            0
+total                                         4.61         5.54
+=========== ========== ========== =========== ============ ============
+
+The bound leaves about two thirds of the limit for vias and for places that draw more than
+the mean. Each pitch holds one VDD and one VSS strap. The M5 pitch of 5.4 um puts at least
+two straps of each net over every macro, whose 58 uA a rail then flows at most 6 um on M4.
+M6 pairs are 10.8 um apart over the macro row. The straps take 4.4% of M5, 10% of M6 and 5% of
+M7. Vias between M6 and M7 use a cut pitch of 0.078 um, and between M8 and M9 0.114 um,
+since the stock arrays break the kit's via spacing rules.
+
+5 Taps
+======
+
+TAPCELL_ASAP7_75t_R stands at both ends of every row piece and every 25 um along it, in
+alternate rows, within the kit's 30 um rule. Rows in the channels and columns are shorter
+than 14 um, where the tap command may place none, so the floorplan adds a tap at the west end
+of any row piece without one.
+
+6 Scan
+======
+
+After the floorplan every flop becomes SDFH of the same drive and threshold. SDFH stores D
+and drives QN as DFFHQN does, so the swap keeps the function; a flop with Q would get an
+inverter behind QN, but synthesis does not use DFFHQx4. After the first global placement the
+flops are cut into 16 chains: 15 of the clk_core flops and one of the clk_noc flops (chain
+15), each a vertical slice of equal count, walked in bands, west to east in the order of
+their pins. No chain ends on a synchronizer's first stage. The scan outputs, which the RTL
+ties low, are taken from their tie cells, and ``scan_en`` gets a tree of BUFx4 with at most
+24 loads each where placement has not buffered it.

@@ -1,0 +1,121 @@
+# ============================================================================
+# floorplan.tcl : outline, macros, pins, taps, power grid and scan flops
+# ============================================================================
+
+source flow/config.tcl
+
+read_kit
+read_verilog $::env(SYNTH_NETLIST)
+link_design $top_name
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline from the synthesized area
+# ----------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} break
+}
+set site_w    [expr {double([$site getWidth]) / $dbu}]
+set row_h     [expr {double([$site getHeight]) / $dbu}]
+
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_h    [expr {sqrt($core_area / $core_aspect)}]
+set core_w    [expr {$core_area / $core_h}]
+
+# Even row count, so the rails at both core edges are of one net
+set core_h    [expr {2 * $row_h * round($core_h / $row_h / 2)}]
+set core_w    [expr {$site_w * round($core_w / $site_w)}]
+
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_w $core_h]
+
+# Macro row width: west column, volume table, eight facing pairs, east column
+set big_w     16.72
+set row_need  [expr {$west_column + 17 * $big_w + 8 * $channel_width + 8 * $pair_gap + $east_column_min}]
+if {$core_w < $row_need} {
+  error "core width [format %.2f $core_w] um is below the macro row's [format %.2f $row_need] um"
+}
+
+set die_w [expr {$core_w + 2 * $core_margin}]
+set die_h [expr {$core_h + 2 * $core_margin}]
+initialize_floorplan \
+  -die_area  [list 0 0 $die_w $die_h] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_w}] [expr {$core_margin + $core_h}]] \
+  -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Scan flops take the place of plain ones before timing is read
+source flow/scan_swap.tcl
+
+read_sdc $::env(FLOW_SDC)
+set_parasitics
+
+# ----------------------------------------------------------------------------
+# Macros, pins, taps, power grid
+# ----------------------------------------------------------------------------
+
+source flow/macros.tcl
+source flow/pins.tcl
+
+tapcell \
+  -distance $tap_distance \
+  -tapcell_master $tap_master \
+  -endcap_master $tap_master \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# Short rows beside macros
+# tapcell leaves row pieces under about 14 um without a tap: give each one
+# a tap at its west end.
+set tapped {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    dict lappend tapped [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+  }
+}
+set tap_cell   [[ord::get_db] findMaster $tap_master]
+set short_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y   [$box yMin]
+  set has_tap 0
+  if {[dict exists $tapped $y]} {
+    foreach x [dict get $tapped $y] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set has_tap 1
+        break
+      }
+    }
+  }
+  if {$has_tap} continue
+  set tap [odb::dbInst_create $block $tap_cell "TAP_SHORT_$short_taps"]
+  $tap setOrient [$row getOrient]
+  $tap setLocation [$box xMin] $y
+  $tap setPlacementStatus LOCKED
+  incr short_taps
+}
+puts "taps added in short rows: $short_taps"
+
+source flow/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+report_design_area
+write_stage floorplan
