@@ -5,7 +5,7 @@
 include tools/tools.mk
 
 BUILD     ?= build
-CONTEXTS  ?= 96
+CONTEXTS  ?= 32
 RTL_FILES ?= rtl/vmw_pkg.sv \
              $(filter-out rtl/vmw_pkg.sv rtl/ojai_vmw.sv,$(sort $(wildcard rtl/*.sv))) \
              rtl/ojai_vmw.sv

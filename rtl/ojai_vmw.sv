@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ojai_vmw #(
-  parameter int CONTEXTS = 96
+  parameter int CONTEXTS = 32
 ) (
   // clocks, resets and test
   input  logic         clk_core,
