@@ -130,7 +130,7 @@ not drive ``lk1_valid`` in that cycle.
 4.1 Contexts
 ------------
 
-``CONTEXTS`` (planned 96, accepted 32 to 100) sets the number of walk
+``CONTEXTS`` (32, accepted 32 to 100; section 8) sets the number of walk
 contexts. Each context holds one request page from its miss until its
 response. The match table (flops) holds per context:
 
@@ -143,11 +143,11 @@ dirnode        1       the owned key is the directory line (leaf creation)
 write, zero    2       WRITE request; its zero verdict
 vol, lba       8, 32   key: volume and LBA[31:2] (line); LBA[31:11] (directory line)
 gen            4       volume generation at lookup, for the fill
-root           28      root page, for a restart from the root
+root           28      root page plus LBA[31:27], for a restart from the root
 level, node    2, 28   next level to read and its node page; the leaf page after
                        the leaf is known
-entry          64      the page entry found; during allocation the new entry
-aux            28      the new leaf page during leaf creation
+entry          64      the page entry found; during allocation the new entry;
+                       during leaf creation the new leaf page in [29:2]
 status         4       response status once known
 waitfor        7       the owner that a waiting context follows
 wkind          2       AXI write in progress: entry, zero burst or link
@@ -181,7 +181,9 @@ WAIT_OWNER        attached to a walking owner: takes its entry at the owner's le
 RESTART_WAIT      waits for ``waitfor`` to be released, then RESTART
 RESTART           the allocation port searches; no blocking owner: own the line and
                   read again (the leaf if known, else the root); else RESTART_WAIT
-CREATE_CHECK      the allocation port searches the directory line; clear: take an
+CREATE_CHECK      the allocation port searches the directory line; clear on the first
+                  pass: become the directory node and read the directory entry again
+                  (valid now: walk on to the leaf); clear on the second pass: take an
                   extent for the leaf (NO_SPACE, DONE if none) and write the zero
                   burst; else give up ownership and RESTART_WAIT
 ALLOC_CHECK       the allocation port searches the line; clear: zero verdict gives a
@@ -217,6 +219,9 @@ Three searches run in every cycle.
   search of the same cycle when the two keys meet.
 - Return search. The leaf beat of owner o completes every context with
   ``waitfor`` = o in WAIT_OWNER.
+
+``ctx_room`` is high when the free contexts, less the pages issued in the
+last three cycles, number at least one, so every miss finds a context.
 
 Releases (the pick of an owner, or an owner giving up) are broadcast by
 context number; at most two happen in a cycle.
@@ -287,3 +292,77 @@ Each reset is synchronized in its own domain by ``vmw_reset_sync`` and used as
 a synchronous reset, so every flop can be a scan flop. In test mode the
 synchronizer passes the port reset through. ``vmw_clock_gate`` opens while its
 domain's reset is asserted, so every gated flop sees the reset.
+
+8 Size
+======
+
+The first synthesis at the planned 96 contexts gave 170,274 cells, of which
+the walk engine took 137,836 (22,875 flops). Each context costs about 1,400
+cells: its 218 bits of state, the lane select of its entry, two key compares
+and its state machine. At 32 contexts, the bottom of the accepted range, the
+block gives 77,057 cells (walk engine 45,123), the nearest to the planned
+78,000, so ``CONTEXTS`` is 32. The miss benchmark is normalized to the number
+of contexts, so its target does not move.
+
+=============== ======== ========
+Unit            Cells    Flops
+=============== ======== ========
+vmw_walk        45,123   8,091
+vmw_cache       7,154    2,133
+vmw_zero        6,818    1,512
+vmw_rsp         6,563    2,450
+vmw_axi         6,163    3,331
+vmw_front       2,898    753
+vmw_pass        2,304    1,152
+other           34       4
+total           77,057   19,426
+=============== ======== ========
+
+9 Clocking and scan
+===================
+
+``clk_core`` and ``clk_noc`` enter at the north centre and each has its own
+tree. The macros' clock pins hang on the register tree. Port budgets count
+from the mean clock arrival at the registers, so the port registers of each
+clock must lie within 30 ps of that mean at every corner.
+
+Every flop becomes a scan flop after the floorplan. Sixteen chains are
+stitched by location after a first placement: chains 0 to 14 hold the
+``clk_core`` flops and chain 15 the ``clk_noc`` flops. ``test_mode`` passes
+the port resets around their synchronizers, and ``scan_en`` opens every clock
+gate.
+
+10 Rules that the reviews added
+===============================
+
+- A WRITE's response, and the response of any request that resumed from its
+  line, is sent only after the map cache holds the new entry.
+- ``rst_noc_n`` also resets the AXI4 slave, which drops every outstanding
+  transaction.
+- A fill or update searches the set in all four banks, parity ignored, and
+  rewrites the way where any bank holds the line.
+- The miss stage never waits: a page enters the lookup pipeline only with a
+  context counted for it, so a stale cache result cannot outlive the owner's
+  hold. An allocation needs ownership of its line, and a context that waited
+  for an owner reads the leaf again.
+- At most 32 WRITE descriptors, besides at most 512 pages, may have their data
+  ahead in the block; the run FIFO is 32 deep.
+- A context creates a leaf only from a directory entry that it read while
+  owning the directory line.
+
+11 Differences from the plan
+============================
+
+=================================== ===================================================
+Plan                                Specification
+=================================== ===================================================
+96 walk contexts, 78,000 cells      32 contexts for 77,057 cells (section 8)
+attached contexts resume one per    each waiting context takes its own entry from the
+cycle from a held line              returning beat in the same cycle
+first writes to one line share one  they are written one after the other
+write node
+hit and miss searches share one     pages are issued with a context counted for them,
+pipeline with stalls                so cycles 2 to 4 never stall
+cache fill reads one bank's tags    it reads all four banks (second review)
+AXI inputs registered at the edge   inputs reach a register or FIFO through a few gates
+=================================== ===================================================

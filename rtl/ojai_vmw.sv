@@ -293,6 +293,7 @@ module ojai_vmw #(
     .clk           (clk_core),
     .rst           (rst_core),
     .scan_en       (scan_en),
+    .lk1_valid     (lk1_valid),
     .mis_valid     (mis_valid),
     .mis_write     (mis_write),
     .mis_cached    (mis_cached),

@@ -5,7 +5,7 @@
 module vmw_alloc
   import vmw_pkg::*;
 #(
-  parameter int CONTEXTS = 96
+  parameter int CONTEXTS = 32
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -24,12 +24,12 @@ module vmw_alloc
 
   // write requests from the contexts
   input  logic [CONTEXTS-1:0] wr_req,
+  output logic [CONTEXTS-1:0] wr_grant,
+  output logic                wr_take,
   output logic [CONTEXTS-1:0] wr_hot,
-  output logic                wr_sent,
   input  logic [1:0]          wr_kind,
-  input  logic                wr_zero,
   input  logic [27:0]         wr_node,
-  input  logic [27:0]         wr_aux,
+  input  logic [29:0]         wr_entry,
   input  logic [17:0]         wr_lba,
 
   // AXI write address and data
@@ -150,57 +150,82 @@ module vmw_alloc
     return idx;
   endfunction
 
+  // A granted context is in WRITE_WAIT at once. Its fields are selected in
+  // the next cycle, and the request drives the port from a register.
+  logic         aw_a_valid;
   logic         aw_stage;
+  logic         aw_a_load;
+  logic         aw_b_load;
+  logic         aw_sent;
+  logic [6:0]   aw_a_idx;
   logic [N-1:0] aw_mask;
-  logic [N-1:0] aw_req;
   logic [N-1:0] aw_high;
-  logic [N-1:0] aw_grant;
 
-  assign aw_req   = wr_req & ~(aw_stage ? wr_hot : '0);
-  assign aw_high  = aw_req & aw_mask;
-  assign aw_grant = (|aw_high) ? first_one(aw_high) : first_one(aw_req);
-  assign aw_valid = aw_stage && axi_up;
-  assign wr_sent  = aw_valid && aw_ready;
+  assign aw_valid  = aw_stage && axi_up;
+  assign aw_sent   = aw_valid && aw_ready;
+  assign aw_b_load = aw_a_valid && (!aw_stage || aw_sent);
+  assign aw_a_load = (!aw_a_valid || aw_b_load) && !axi_flush;
+  assign aw_high   = wr_req & aw_mask;
+  assign wr_grant  = (|aw_high) ? first_one(aw_high) : first_one(wr_req);
+  assign wr_take   = aw_a_load && (|wr_req);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      aw_stage <= 1'b0;
-      wr_hot   <= '0;
-      aw_mask  <= '0;
+      aw_a_valid <= 1'b0;
+      aw_stage   <= 1'b0;
+      aw_mask    <= '0;
     end else if (axi_flush) begin
-      aw_stage <= 1'b0;
-      wr_hot   <= '0;
-    end else if (!aw_stage || wr_sent) begin
-      aw_stage <= |aw_req;
-      wr_hot   <= aw_grant;
-      aw_id    <= encode(aw_grant);
-      if (|aw_req) begin
-        aw_mask <= prefix_or(aw_grant) & ~aw_grant;
+      aw_a_valid <= 1'b0;
+      aw_stage   <= 1'b0;
+    end else begin
+      if (aw_a_load) begin
+        aw_a_valid <= |wr_req;
+        if (|wr_req) begin
+          aw_mask <= prefix_or(wr_grant) & ~wr_grant;
+        end
+      end
+      if (aw_b_load) begin
+        aw_stage <= 1'b1;
+      end else if (aw_sent) begin
+        aw_stage <= 1'b0;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (aw_a_load) begin
+      wr_hot   <= wr_grant;
+      aw_a_idx <= encode(wr_grant);
+    end
+  end
+
   // --------------------------------------------------------------------------
-  // Request builder
+  // Request register
   // --------------------------------------------------------------------------
 
-  always_comb begin
-    aw_zero = 1'b0;
-    case (wr_kind)
-      WR_ZERO: begin
-        aw_addr  = {wr_aux, 12'd0};
-        aw_entry = '0;
-        aw_zero  = 1'b1;
-      end
-      WR_LINK: begin
-        aw_addr  = {wr_node, wr_lba[17:9], 3'd0};
-        aw_entry = {34'd0, wr_aux, 2'b01};
-      end
-      default: begin
-        aw_addr  = {wr_node, wr_lba[8:0], 3'd0};
-        aw_entry = wr_zero ? {62'd0, LEAF_ZERO} : {34'd0, wr_aux, LEAF_MAPPED};
-      end
-    endcase
+  // During leaf creation wr_entry[29:2] is the new leaf page; for an entry
+  // write it is the entry itself.
+  always_ff @(posedge clk) begin
+    if (aw_b_load) begin
+      aw_id <= aw_a_idx;
+      case (wr_kind)
+        WR_ZERO: begin
+          aw_addr  <= {wr_entry[29:2], 12'd0};
+          aw_entry <= '0;
+          aw_zero  <= 1'b1;
+        end
+        WR_LINK: begin
+          aw_addr  <= {wr_node, wr_lba[17:9], 3'd0};
+          aw_entry <= {34'd0, wr_entry[29:2], 2'b01};
+          aw_zero  <= 1'b0;
+        end
+        default: begin
+          aw_addr  <= {wr_node, wr_lba[8:0], 3'd0};
+          aw_entry <= {34'd0, wr_entry};
+          aw_zero  <= 1'b0;
+        end
+      endcase
+    end
   end
 
 endmodule

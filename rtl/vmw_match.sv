@@ -5,11 +5,14 @@
 module vmw_match
   import vmw_pkg::*;
 #(
-  parameter int CONTEXTS = 96
+  parameter int CONTEXTS = 32
 ) (
   input  logic                clk,
   input  logic                rst,
   input  logic                scan_en,
+
+  // page issue, cycle 1
+  input  logic                lk1_valid,
 
   // miss, cycle 3
   input  logic                mis_valid,
@@ -42,9 +45,7 @@ module vmw_match
   output logic                ar_valid,
   input  logic                ar_ready,
   output logic [6:0]          ar_ctx,
-  output logic [1:0]          ar_level,
-  output logic [27:0]         ar_node,
-  output logic [31:2]         ar_lba,
+  output logic [39:0]         ar_addr,
 
   // read return
   input  logic                r_valid,
@@ -68,12 +69,12 @@ module vmw_match
 
   // write issue, arbitrated in vmw_alloc
   output logic [CONTEXTS-1:0] wr_req,
+  input  logic [CONTEXTS-1:0] wr_grant,
+  input  logic                wr_take,
   input  logic [CONTEXTS-1:0] wr_hot,
-  input  logic                wr_sent,
   output logic [1:0]          wr_kind,
-  output logic                wr_zero,
   output logic [27:0]         wr_node,
-  output logic [27:0]         wr_aux,
+  output logic [29:0]         wr_entry,
   output logic [17:0]         wr_lba,
   input  logic                b_valid,
   input  logic [6:0]          b_id,
@@ -88,10 +89,10 @@ module vmw_match
 
   localparam int N = CONTEXTS;
 
-  // Below 4 free contexts the front end stops issuing. A page issued in cycle
-  // t takes its context at edge t + 4, and the pages of cycles t - 3 to t - 1
-  // are not yet counted, so 4 free after edge t cover all of them.
-  localparam int ROOM_MARGIN = 4;
+  // The miss and allocation keys are held once per group of contexts, so
+  // that each compare input drives GROUP comparators.
+  localparam int GROUP  = 8;
+  localparam int COPIES = (N + GROUP - 1) / GROUP;
 
   // --------------------------------------------------------------------------
   // States
@@ -187,10 +188,9 @@ module vmw_match
   logic [3:0]  gen_q     [N];
   logic [27:0] root_q    [N];
 
-  // work group
+  // work group; during leaf creation entry[29:2] holds the new leaf page
   logic [27:0] node_q    [N];
   logic [63:0] entry_q   [N];
-  logic [27:0] aux_q     [N];
 
   logic [4:0]  state_d   [N];
   logic        own_d     [N];
@@ -202,21 +202,23 @@ module vmw_match
   logic [1:0]  hold_d    [N];
   logic [27:0] node_d    [N];
   logic [63:0] entry_d   [N];
-  logic [27:0] aux_d     [N];
   logic        work_en   [N];
 
   // --------------------------------------------------------------------------
   // Miss register
   // --------------------------------------------------------------------------
 
-  logic        mr_write;
-  logic        mr_cached;
-  logic        mr_zero;
-  logic [7:0]  mr_vol;
-  logic [31:0] mr_lba;
-  logic [3:0]  mr_gen;
-  logic [27:0] mr_root;
-  logic [27:0] mr_leaf;
+  logic         mr_cached;
+  logic         mr_zero;
+  logic [7:0]   mr_vol;
+  logic [31:11] mr_lba;
+  logic [3:0]   mr_gen;
+  logic [27:0]  mr_root;
+  logic [27:0]  mr_root_page;
+  logic [27:0]  mr_leaf;
+  logic         mr_write_copy [COPIES];
+  logic [7:0]   mr_vol_copy   [COPIES];
+  logic [31:0]  mr_lba_copy   [COPIES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -228,16 +230,31 @@ module vmw_match
 
   always_ff @(posedge clk) begin
     if (mis_valid) begin
-      mr_write  <= mis_write;
       mr_cached <= mis_cached;
       mr_zero   <= mis_zero;
-      mr_vol    <= mis_vol;
-      mr_lba    <= mis_lba;
       mr_gen    <= mis_gen;
       mr_root   <= mis_root;
       mr_leaf   <= mis_leaf;
     end
   end
+
+  for (genvar k = 0; k < COPIES; k++) begin : g_miss_copy
+    always_ff @(posedge clk) begin
+      if (mis_valid) begin
+        mr_write_copy[k] <= mis_write;
+        mr_vol_copy[k]   <= mis_vol;
+        mr_lba_copy[k]   <= mis_lba;
+      end
+    end
+  end
+
+  assign mr_vol = mr_vol_copy[0];
+  assign mr_lba = mr_lba_copy[0][31:11];
+
+  // The root entry of an LBA lies at root page + LBA[31:27], row LBA[26:20].
+  // A context keeps that page in place of the root page, so that the read
+  // address of any level is a plain select.
+  assign mr_root_page = mr_root + {23'd0, mr_lba[31:27]};
 
   // --------------------------------------------------------------------------
   // Per-context vectors
@@ -275,6 +292,9 @@ module vmw_match
   logic [N-1:0] new_hot;
   logic [7:0]   free_cnt_q;
   logic [7:0]   free_cnt_d;
+  logic [3:0]   free_above;
+  logic [2:0]   issued;
+  logic [1:0]   pending;
   logic         pick_fire;
 
   assign free_cand = is_free & ~(free_valid_q ? free_hot_q : '0);
@@ -285,12 +305,15 @@ module vmw_match
   always_ff @(posedge clk) begin
     if (rst) begin
       free_valid_q <= 1'b0;
-      free_hot_q   <= '0;
-      free_idx_q   <= '0;
     end else if (mr_valid || !free_valid_q) begin
       free_valid_q <= |free_cand;
-      free_hot_q   <= free_next;
-      free_idx_q   <= encode(free_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mr_valid || !free_valid_q) begin
+      free_hot_q <= free_next;
+      free_idx_q <= encode(free_next);
     end
   end
 
@@ -299,49 +322,81 @@ module vmw_match
   always_ff @(posedge clk) begin
     if (rst) begin
       free_cnt_q <= 8'(N);
-      ctx_room   <= 1'b0;
+      free_above <= '0;
+      issued     <= '0;
       ctx_idle   <= 1'b0;
     end else begin
       free_cnt_q <= free_cnt_d;
-      ctx_room   <= (free_cnt_d >= 8'(ROOM_MARGIN));
-      ctx_idle   <= (free_cnt_d == 8'(N)) && !mis_valid && !pick_fire && !cp_valid;
+      for (int k = 0; k < 4; k++) begin
+        free_above[k] <= (free_cnt_d > 8'(k));
+      end
+      issued   <= {issued[1:0], lk1_valid};
+      ctx_idle <= (free_cnt_d == 8'(N)) && !mis_valid && !pick_fire && !cp_valid;
     end
   end
+
+  // Room for the page that the front end may issue in this cycle (t).
+  // free_cnt_q counts the free contexts after edge t, so it holds every miss
+  // registered up to cycle t - 1, that is every page issued up to cycle
+  // t - 4. The pages of cycles t - 3 to t - 1 (issued) can still take a
+  // context at edges t + 1 to t + 3, and only misses take contexts. The page
+  // of cycle t, if it misses, is in the miss register in cycle t + 3, when
+  // at least free_cnt_q - pending >= 1 contexts are free and not taken by an
+  // earlier page. Free contexts before edge t + 3 then number at least one
+  // more than the misses of cycle t + 2, so the pre-selection register also
+  // holds a free context in cycle t + 3. A page that hits only makes the
+  // count low for three cycles.
+  assign pending  = {1'b0, issued[0]} + {1'b0, issued[1]} + {1'b0, issued[2]};
+  assign ctx_room = free_above[pending];
 
   // --------------------------------------------------------------------------
   // Return stage
   // --------------------------------------------------------------------------
 
+  // A leaf beat waits here until the cache queue takes it as a fill, so the
+  // fields of its fill are selected when it arrives.
   logic         rb_valid;
+  logic         rb_fill;
   logic [6:0]   rb_id;
   logic [N-1:0] rb_hot;
   logic         rb_err;
   logic [1:0]   rb_level;
   logic [1:0]   rb_lane;
   logic [255:0] rb_data;
-  logic         fill_want;
+  logic [7:0]   rb_vol;
+  logic [31:0]  rb_lba;
+  logic [3:0]   rb_gen;
+  logic [27:0]  rb_leaf;
   logic         rb_go;
   logic         leaf_go;
+  logic         rb_fill_d;
   logic [29:0]  rb_entry;
   logic         unused_rb;
   logic [N-1:0] r_hot;
   logic [1:0]   r_level;
   logic [1:0]   r_lane;
+  logic [7:0]   r_vol;
+  logic [31:0]  r_lba;
+  logic [3:0]   r_gen;
+  logic [27:0]  r_leaf;
   logic         r_take;
 
-  assign fill_want = rb_valid && (rb_level == LVL_LEAF) && !rb_err;
-  assign rb_go     = rb_valid && (!fill_want || cq_ready);
-  assign leaf_go   = fill_want && cq_ready;
-  assign r_ready   = cq_ready && (!rb_valid || rb_go);
+  assign rb_go     = rb_valid && (!rb_fill || cq_ready);
+  assign leaf_go   = rb_fill && cq_ready;
+  assign r_ready   = !rb_fill || cq_ready;
   assign r_take    = r_valid && r_ready;
   assign rb_entry  = rb_data[64*rb_lane +: 30];
-  assign unused_rb = rb_entry[1];
+  assign unused_rb = ^{rb_entry[1], rb_level};
   assign r_hot     = decode(r_id);
 
-  // owner level and entry lane of the arriving beat
+  // owner fields of the arriving beat
   always_comb begin
     r_level = '0;
     r_lane  = '0;
+    r_vol   = '0;
+    r_lba   = '0;
+    r_gen   = '0;
+    r_leaf  = '0;
     for (int c = 0; c < N; c++) begin
       logic [1:0] lane;
       case (level_q[c])
@@ -351,14 +406,30 @@ module vmw_match
       endcase
       r_level = r_level | (r_hot[c] ? level_q[c] : 2'd0);
       r_lane  = r_lane | (r_hot[c] ? lane : 2'd0);
+      r_vol   = r_vol | (r_hot[c] ? vol_q[c] : 8'd0);
+      r_lba   = r_lba | (r_hot[c] ? lba_q[c] : 32'd0);
+      r_gen   = r_gen | (r_hot[c] ? gen_q[c] : 4'd0);
+      r_leaf  = r_leaf | (r_hot[c] ? node_q[c] : 28'd0);
+    end
+  end
+
+  always_comb begin
+    if (axi_flush) begin
+      rb_fill_d = 1'b0;
+    end else if (r_take) begin
+      rb_fill_d = (r_level == LVL_LEAF) && !r_err;
+    end else begin
+      rb_fill_d = rb_fill && !rb_go;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rb_valid <= 1'b0;
+      rb_fill  <= 1'b0;
     end else begin
       rb_valid <= !axi_flush && (r_take || (rb_valid && !rb_go));
+      rb_fill  <= rb_fill_d;
     end
   end
 
@@ -370,6 +441,10 @@ module vmw_match
       rb_level <= r_level;
       rb_lane  <= r_lane;
       rb_data  <= r_data;
+      rb_vol   <= r_vol;
+      rb_lba   <= r_lba;
+      rb_gen   <= r_gen;
+      rb_leaf  <= r_leaf;
     end
   end
 
@@ -404,9 +479,13 @@ module vmw_match
   // Miss search
   // --------------------------------------------------------------------------
 
+  // cq_ready arrives late, so it only chooses between the results for a
+  // leaf beat that goes to the cache in this cycle and one that stays.
   logic [N-1:0] miss_match;
-  logic [N-1:0] beat_now;
+  logic [N-1:0] fill_hot;
   logic [N-1:0] walk_match;
+  logic         walk_any;
+  logic         owner_beat;
   logic         miss_any;
   logic         miss_fwd;
   logic         miss_attach;
@@ -417,18 +496,21 @@ module vmw_match
     for (int c = 0; c < N; c++) begin
       logic hi;
       logic lo;
-      hi            = (vol_q[c] == mr_vol) && (lba_q[c][31:11] == mr_lba[31:11]);
-      lo            = (lba_q[c][10:2] == mr_lba[10:2]);
-      miss_match[c] = own_q[c] && hi && (dirnode_q[c] ? mr_write : lo);
+      hi            = (vol_q[c] == mr_vol_copy[c / GROUP])
+                      && (lba_q[c][31:11] == mr_lba_copy[c / GROUP][31:11]);
+      lo            = (lba_q[c][10:2] == mr_lba_copy[c / GROUP][10:2]);
+      miss_match[c] = own_q[c] && hi && (dirnode_q[c] ? mr_write_copy[c / GROUP] : lo);
     end
   end
 
-  assign beat_now      = leaf_go ? rb_hot : '0;
-  assign walk_match    = miss_match & is_walking & ~beat_now;
+  assign fill_hot      = rb_fill ? rb_hot : '0;
+  assign walk_match    = miss_match & is_walking & ~fill_hot;
+  assign walk_any      = |walk_match;
+  assign owner_beat    = |(miss_match & fill_hot);
   assign miss_any      = |miss_match;
-  assign miss_fwd      = |(miss_match & beat_now);
-  assign miss_attach   = |walk_match;
-  assign miss_walk_idx = encode(first_one(walk_match));
+  assign miss_fwd      = owner_beat && cq_ready;
+  assign miss_attach   = walk_any || (owner_beat && !cq_ready);
+  assign miss_walk_idx = walk_any ? encode(first_one(walk_match)) : rb_id;
   assign miss_any_idx  = encode(first_one(miss_match));
 
   // --------------------------------------------------------------------------
@@ -441,14 +523,16 @@ module vmw_match
   logic         al_create;
   logic         al_alloc;
   logic         al_zero;
-  logic [7:0]   al_vol;
-  logic [31:2]  al_lba;
+  logic         al_dirnode;
+  logic [7:0]   al_vol_copy [COPIES];
+  logic [31:2]  al_lba_copy [COPIES];
   logic [N-1:0] al_mask;
   logic [N-1:0] al_req;
   logic [N-1:0] al_grant;
   logic         al_g_create;
   logic         al_g_alloc;
   logic         al_g_zero;
+  logic         al_g_dirnode;
   logic [7:0]   al_g_vol;
   logic [31:2]  al_g_lba;
 
@@ -456,28 +540,28 @@ module vmw_match
   assign al_grant = rr_pick(al_req, al_mask);
 
   always_comb begin
-    al_g_create = 1'b0;
-    al_g_alloc  = 1'b0;
-    al_g_zero   = 1'b0;
-    al_g_vol    = '0;
-    al_g_lba    = '0;
+    al_g_create  = 1'b0;
+    al_g_alloc   = 1'b0;
+    al_g_zero    = 1'b0;
+    al_g_dirnode = 1'b0;
+    al_g_vol     = '0;
+    al_g_lba     = '0;
     for (int c = 0; c < N; c++) begin
-      al_g_create = al_g_create | (al_grant[c] && state_q[c] == S_CREATE_CHECK);
-      al_g_alloc  = al_g_alloc | (al_grant[c] && state_q[c] == S_ALLOC_CHECK);
-      al_g_zero   = al_g_zero | (al_grant[c] && zero_q[c]);
-      al_g_vol    = al_g_vol | (al_grant[c] ? vol_q[c] : 8'd0);
-      al_g_lba    = al_g_lba | (al_grant[c] ? lba_q[c][31:2] : 30'd0);
+      al_g_create  = al_g_create | (al_grant[c] && state_q[c] == S_CREATE_CHECK);
+      al_g_alloc   = al_g_alloc | (al_grant[c] && state_q[c] == S_ALLOC_CHECK);
+      al_g_zero    = al_g_zero | (al_grant[c] && zero_q[c]);
+      al_g_dirnode = al_g_dirnode | (al_grant[c] && dirnode_q[c]);
+      al_g_vol     = al_g_vol | (al_grant[c] ? vol_q[c] : 8'd0);
+      al_g_lba     = al_g_lba | (al_grant[c] ? lba_q[c][31:2] : 30'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       al_valid <= 1'b0;
-      al_hot   <= '0;
       al_mask  <= '0;
     end else begin
       al_valid <= |al_req;
-      al_hot   <= al_grant;
       if (|al_req) begin
         al_mask <= rr_mask(al_grant);
       end
@@ -485,12 +569,19 @@ module vmw_match
   end
 
   always_ff @(posedge clk) begin
-    al_idx    <= encode(al_grant);
-    al_create <= al_g_create;
-    al_alloc  <= al_g_alloc;
-    al_zero   <= al_g_zero;
-    al_vol    <= al_g_vol;
-    al_lba    <= al_g_lba;
+    al_hot     <= al_grant;
+    al_idx     <= encode(al_grant);
+    al_create  <= al_g_create;
+    al_alloc   <= al_g_alloc;
+    al_zero    <= al_g_zero;
+    al_dirnode <= al_g_dirnode;
+  end
+
+  for (genvar k = 0; k < COPIES; k++) begin : g_alloc_copy
+    always_ff @(posedge clk) begin
+      al_vol_copy[k] <= al_g_vol;
+      al_lba_copy[k] <= al_g_lba;
+    end
   end
 
   logic [N-1:0] al_block;
@@ -506,18 +597,22 @@ module vmw_match
     for (int c = 0; c < N; c++) begin
       logic hi;
       logic lo;
-      hi          = own_q[c] && (vol_q[c] == al_vol) && (lba_q[c][31:11] == al_lba[31:11]);
-      lo          = (lba_q[c][10:2] == al_lba[10:2]);
+      hi          = own_q[c] && (vol_q[c] == al_vol_copy[c / GROUP])
+                    && (lba_q[c][31:11] == al_lba_copy[c / GROUP][31:11]);
+      lo          = (lba_q[c][10:2] == al_lba_copy[c / GROUP][10:2]);
       al_block[c] = hi && (dirnode_q[c] || lo) && !al_hot[c];
     end
   end
 
   // A restart that meets the miss of the same cycle on its directory line
-  // gives way to it, or both could become owners of one line.
+  // gives way to it, or both could become owners of one line. A leaf is
+  // created only by a directory node, after its second pass here, so the
+  // extent is taken then.
   assign al_blocked  = |al_block;
-  assign al_lose     = mr_valid && !al_alloc && !al_create && (mr_vol == al_vol) && (mr_lba[31:11] == al_lba[31:11]);
+  assign al_lose     = mr_valid && !al_alloc && !al_create && (mr_vol == al_vol_copy[0])
+                       && (mr_lba[31:11] == al_lba_copy[0][31:11]);
   assign al_clear    = al_valid && !al_blocked && !al_lose;
-  assign al_need_ext = al_create || (al_alloc && !al_zero);
+  assign al_need_ext = (al_create && al_dirnode) || (al_alloc && !al_zero);
   assign ext_take    = al_clear && al_need_ext && ext_ready;
   assign al_wait_idx = al_blocked ? encode(first_one(al_block)) : free_idx_q;
   assign al_entry    = al_zero ? {62'd0, LEAF_ZERO} : {34'd0, ext_page, LEAF_MAPPED};
@@ -527,32 +622,55 @@ module vmw_match
   // Read arbiter
   // --------------------------------------------------------------------------
 
-  logic         ar_stage;
-  logic [N-1:0] ar_hot;
-  logic [N-1:0] ar_mask;
-  logic [N-1:0] ar_req;
-  logic [N-1:0] ar_grant;
+  // A granted context is in WALK_WAIT at once. Its address is selected in
+  // the next cycle and drives the port from a register.
+  logic         ar_a_valid;
+  logic [N-1:0] ar_a_hot;
+  logic [6:0]   ar_a_idx;
+  logic         ar_b_valid;
+  logic         ar_a_load;
+  logic         ar_b_load;
   logic         ar_sent;
+  logic [N-1:0] ar_mask;
+  logic [N-1:0] ar_grant;
+  logic [1:0]   ar_level;
+  logic [27:0]  ar_node;
+  logic [31:0]  ar_lba;
+  logic [6:0]   ar_row;
 
-  assign ar_req   = is_walk_issue & ~(ar_stage ? ar_hot : '0);
-  assign ar_grant = rr_pick(ar_req, ar_mask);
-  assign ar_valid = ar_stage && axi_up;
-  assign ar_sent  = ar_valid && ar_ready;
+  assign ar_valid  = ar_b_valid && axi_up;
+  assign ar_sent   = ar_valid && ar_ready;
+  assign ar_b_load = ar_a_valid && (!ar_b_valid || ar_sent);
+  assign ar_a_load = (!ar_a_valid || ar_b_load) && !axi_flush;
+  assign ar_grant  = rr_pick(is_walk_issue, ar_mask);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ar_stage <= 1'b0;
-      ar_hot   <= '0;
-      ar_mask  <= '0;
+      ar_a_valid <= 1'b0;
+      ar_b_valid <= 1'b0;
+      ar_mask    <= '0;
     end else if (axi_flush) begin
-      ar_stage <= 1'b0;
-    end else if (!ar_stage || ar_sent) begin
-      ar_stage <= |ar_req;
-      ar_hot   <= ar_grant;
-      ar_ctx   <= encode(ar_grant);
-      if (|ar_req) begin
-        ar_mask <= rr_mask(ar_grant);
+      ar_a_valid <= 1'b0;
+      ar_b_valid <= 1'b0;
+    end else begin
+      if (ar_a_load) begin
+        ar_a_valid <= |is_walk_issue;
+        if (|is_walk_issue) begin
+          ar_mask <= rr_mask(ar_grant);
+        end
       end
+      if (ar_b_load) begin
+        ar_b_valid <= 1'b1;
+      end else if (ar_sent) begin
+        ar_b_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_a_load) begin
+      ar_a_hot <= ar_grant;
+      ar_a_idx <= encode(ar_grant);
     end
   end
 
@@ -561,9 +679,21 @@ module vmw_match
     ar_node  = '0;
     ar_lba   = '0;
     for (int c = 0; c < N; c++) begin
-      ar_level = ar_level | (ar_hot[c] ? level_q[c] : 2'd0);
-      ar_node  = ar_node | (ar_hot[c] ? node_q[c] : 28'd0);
-      ar_lba   = ar_lba | (ar_hot[c] ? lba_q[c][31:2] : 30'd0);
+      ar_level = ar_level | (ar_a_hot[c] ? level_q[c] : 2'd0);
+      ar_node  = ar_node | (ar_a_hot[c] ? node_q[c] : 28'd0);
+      ar_lba   = ar_lba | (ar_a_hot[c] ? lba_q[c] : 32'd0);
+    end
+    case (ar_level)
+      LVL_ROOT: ar_row = ar_lba[26:20];
+      LVL_DIR:  ar_row = ar_lba[17:11];
+      default:  ar_row = ar_lba[8:2];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_b_load) begin
+      ar_ctx  <= ar_a_idx;
+      ar_addr <= {ar_node, ar_row, 5'd0};
     end
   end
 
@@ -571,62 +701,109 @@ module vmw_match
   // Update arbiter and cache queue push
   // --------------------------------------------------------------------------
 
-  logic         upd_stage;
-  logic [N-1:0] upd_hot;
-  logic [6:0]   upd_idx;
-  logic [N-1:0] upd_mask;
-  logic [N-1:0] upd_req;
-  logic [N-1:0] upd_grant;
-  logic         upd_sent;
-  logic [N-1:0] cq_sel;
-  logic [29:0]  cq_entry;
+  // The cache takes every cq_valid, so a push is driven only with cq_ready.
+  // A granted context is in UPDATE_WAIT at once, its fields are selected in
+  // the next cycle, and a fill goes ahead of a waiting update.
+  logic         up_a_valid;
+  logic [N-1:0] up_a_hot;
+  logic [6:0]   up_a_idx;
+  logic         up_b_valid;
+  logic [6:0]   up_b_idx;
+  logic [7:0]   up_vol;
+  logic [31:0]  up_lba;
+  logic [3:0]   up_gen;
+  logic [27:0]  up_leaf;
+  logic [29:0]  up_entry;
+  logic [20:0]  fill_copy;
+  logic         up_a_load;
+  logic         up_b_load;
+  logic         up_sent;
+  logic [N-1:0] up_mask;
+  logic [N-1:0] up_grant;
+  logic [7:0]   up_s_vol;
+  logic [31:0]  up_s_lba;
+  logic [3:0]   up_s_gen;
+  logic [27:0]  up_s_leaf;
+  logic [29:0]  up_s_entry;
 
-  assign upd_req   = is_update_issue & ~(upd_stage ? upd_hot : '0);
-  assign upd_grant = rr_pick(upd_req, upd_mask);
-  assign upd_sent  = upd_stage && !fill_want && cq_ready;
+  assign up_sent      = up_b_valid && !rb_fill && cq_ready;
+  assign up_b_load    = up_a_valid && (!up_b_valid || up_sent);
+  assign up_a_load    = !up_a_valid || up_b_load;
+  assign up_grant     = rr_pick(is_update_issue, up_mask);
+
+  always_comb begin
+    up_s_vol   = '0;
+    up_s_lba   = '0;
+    up_s_gen   = '0;
+    up_s_leaf  = '0;
+    up_s_entry = '0;
+    for (int c = 0; c < N; c++) begin
+      up_s_vol   = up_s_vol | (up_a_hot[c] ? vol_q[c] : 8'd0);
+      up_s_lba   = up_s_lba | (up_a_hot[c] ? lba_q[c] : 32'd0);
+      up_s_gen   = up_s_gen | (up_a_hot[c] ? gen_q[c] : 4'd0);
+      up_s_leaf  = up_s_leaf | (up_a_hot[c] ? node_q[c] : 28'd0);
+      up_s_entry = up_s_entry | (up_a_hot[c] ? entry_q[c][29:0] : 30'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      upd_stage <= 1'b0;
-      upd_hot   <= '0;
-      upd_mask  <= '0;
-    end else if (!upd_stage || upd_sent) begin
-      upd_stage <= |upd_req;
-      upd_hot   <= upd_grant;
-      upd_idx   <= encode(upd_grant);
-      if (|upd_req) begin
-        upd_mask <= rr_mask(upd_grant);
-      end
-    end
-  end
-
-  // fill and update share one field select
-  assign cq_sel   = fill_want ? rb_hot : upd_hot;
-  assign cq_valid = fill_want || upd_stage;
-  assign cq_fill  = fill_want;
-  assign cq_ctx   = fill_want ? rb_id : upd_idx;
-
-  always_comb begin
-    cq_vol   = '0;
-    cq_lba   = '0;
-    cq_gen   = '0;
-    cq_leaf  = '0;
-    cq_entry = '0;
-    for (int c = 0; c < N; c++) begin
-      cq_vol   = cq_vol | (cq_sel[c] ? vol_q[c] : 8'd0);
-      cq_lba   = cq_lba | (cq_sel[c] ? lba_q[c] : 32'd0);
-      cq_gen   = cq_gen | (cq_sel[c] ? gen_q[c] : 4'd0);
-      cq_leaf  = cq_leaf | (cq_sel[c] ? node_q[c] : 28'd0);
-      cq_entry = cq_entry | (cq_sel[c] ? entry_q[c][29:0] : 30'd0);
-    end
-  end
-
-  always_comb begin
-    if (fill_want) begin
-      cq_line = rb_data;
+      up_a_valid <= 1'b0;
+      up_b_valid <= 1'b0;
+      fill_copy  <= '0;
+      up_mask    <= '0;
     end else begin
-      cq_line = '0;
-      cq_line[64*cq_lba[1:0] +: 64] = {34'd0, cq_entry};
+      if (up_a_load) begin
+        up_a_valid <= |is_update_issue;
+        if (|is_update_issue) begin
+          up_mask <= rr_mask(up_grant);
+        end
+      end
+      up_b_valid <= up_b_load || (up_b_valid && !up_sent);
+      fill_copy  <= {21{rb_fill_d}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (up_a_load) begin
+      up_a_hot <= up_grant;
+      up_a_idx <= encode(up_grant);
+    end
+    if (up_b_load) begin
+      up_b_idx <= up_a_idx;
+      up_vol   <= up_s_vol;
+      up_lba   <= up_s_lba;
+      up_gen   <= up_s_gen;
+      up_leaf  <= up_s_leaf;
+      up_entry <= up_s_entry;
+    end
+  end
+
+  // One gate from the registers to each port. Copies of rb_fill select
+  // 16 bits each. An update shows its entry in every lane, because the cache
+  // writes only the bank of its page.
+  logic [78:0] cq_fields;
+
+  assign cq_valid = (rb_fill || up_b_valid) && cq_ready;
+  assign cq_fill  = rb_fill;
+  assign {cq_ctx, cq_vol, cq_lba, cq_gen, cq_leaf} = cq_fields;
+
+  always_comb begin
+    logic [78:0] fill_fields;
+    logic [78:0] update_fields;
+    fill_fields   = {rb_id, rb_vol, rb_lba, rb_gen, rb_leaf};
+    update_fields = {up_b_idx, up_vol, up_lba, up_gen, up_leaf};
+    for (int b = 0; b < 79; b++) begin
+      cq_fields[b] = fill_copy[16 + b / 16] ? fill_fields[b] : update_fields[b];
+    end
+    for (int l = 0; l < 4; l++) begin
+      for (int b = 0; b < 64; b++) begin
+        if (b < 30) begin
+          cq_line[64*l + b] = fill_copy[(64*l + b) / 16] ? rb_data[64*l + b] : up_entry[b];
+        end else begin
+          cq_line[64*l + b] = fill_copy[(64*l + b) / 16] && rb_data[64*l + b];
+        end
+      end
     end
   end
 
@@ -635,17 +812,15 @@ module vmw_match
   // --------------------------------------------------------------------------
 
   always_comb begin
-    wr_kind = '0;
-    wr_zero = 1'b0;
-    wr_node = '0;
-    wr_aux  = '0;
-    wr_lba  = '0;
+    wr_kind  = '0;
+    wr_node  = '0;
+    wr_entry = '0;
+    wr_lba   = '0;
     for (int c = 0; c < N; c++) begin
-      wr_kind = wr_kind | (wr_hot[c] ? wkind_q[c] : 2'd0);
-      wr_zero = wr_zero | (wr_hot[c] && zero_q[c]);
-      wr_node = wr_node | (wr_hot[c] ? node_q[c] : 28'd0);
-      wr_aux  = wr_aux | (wr_hot[c] ? aux_q[c] : 28'd0);
-      wr_lba  = wr_lba | (wr_hot[c] ? lba_q[c][17:0] : 18'd0);
+      wr_kind  = wr_kind | (wr_hot[c] ? wkind_q[c] : 2'd0);
+      wr_node  = wr_node | (wr_hot[c] ? node_q[c] : 28'd0);
+      wr_entry = wr_entry | (wr_hot[c] ? entry_q[c][29:0] : 30'd0);
+      wr_lba   = wr_lba | (wr_hot[c] ? lba_q[c][17:0] : 18'd0);
     end
   end
 
@@ -654,17 +829,20 @@ module vmw_match
   // --------------------------------------------------------------------------
 
   logic [N-1:0] pick_req;
+  logic [N-1:0] pick_cand;
   logic [N-1:0] pick_hot;
   logic [N-1:0] pick_mask;
   logic [N-1:0] cp_hot;
   logic [6:0]   cp_ctx;
 
-  // the miss writes bank new_ctx[0] of the context memory in this cycle
-  assign pick_req   = (cpl_room ? is_done_ready : '0) & ~(mr_valid ? bank_mask(free_idx_q[0]) : '0);
-  assign pick_hot   = rr_pick(pick_req, pick_mask);
-  assign pick_fire  = |pick_req;
+  // The miss writes bank new_ctx[0] of the context memory in this cycle.
+  // cpl_room only gates the result of the pick.
+  assign pick_req   = is_done_ready & ~(mr_valid ? bank_mask(free_idx_q[0]) : '0);
+  assign pick_cand  = rr_pick(pick_req, pick_mask);
+  assign pick_fire  = cpl_room && |pick_req;
+  assign pick_hot   = cpl_room ? pick_cand : '0;
   assign pick_valid = pick_fire;
-  assign pick_ctx   = encode(pick_hot);
+  assign pick_ctx   = encode(pick_cand);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -673,7 +851,7 @@ module vmw_match
     end else begin
       cp_valid <= pick_fire;
       if (pick_fire) begin
-        pick_mask <= rr_mask(pick_hot);
+        pick_mask <= rr_mask(pick_cand);
       end
     end
   end
@@ -720,28 +898,28 @@ module vmw_match
   logic        miss_walks;
   logic        restart_walks;
 
-  assign new_node  = mr_cached ? mr_leaf : mr_root;
+  assign new_node  = mr_cached ? mr_leaf : mr_root_page;
   assign new_level = mr_cached ? LVL_LEAF : LVL_ROOT;
 
   always_comb begin
     miss_walks    = 1'b0;
     restart_walks = 1'b0;
     for (int c = 0; c < N; c++) begin
-      logic       node_ld_new;
-      logic       node_ld_beat;
-      logic       node_ld_aux;
-      logic       node_ld_root;
-      logic       ent_ld_lane;
-      logic       ent_ld_alloc;
-      logic       ent_ld_zero;
-      logic       aux_ld;
-      logic [1:0] lane_idx;
+      logic        node_ld_new;
+      logic        node_ld_beat;
+      logic        node_ld_leaf;
+      logic        node_ld_root;
+      logic        ent_ld_lane;
+      logic        ent_ld_alloc;
+      logic        ent_ld_zero;
+      logic        ent_ld_leaf;
+      logic [1:0]  lane_idx;
       logic [63:0] lane;
-      logic       released;
-      logic       al_me;
-      logic       b_me;
-      logic       r_me;
-      logic       flushable;
+      logic        released;
+      logic        al_me;
+      logic        b_me;
+      logic        r_me;
+      logic        flushable;
 
       state_d[c]   = state_q[c];
       own_d[c]     = own_q[c];
@@ -754,19 +932,19 @@ module vmw_match
 
       node_ld_new  = 1'b0;
       node_ld_beat = 1'b0;
-      node_ld_aux  = 1'b0;
+      node_ld_leaf = 1'b0;
       node_ld_root = 1'b0;
       ent_ld_lane  = 1'b0;
       ent_ld_alloc = 1'b0;
       ent_ld_zero  = 1'b0;
-      aux_ld       = 1'b0;
+      ent_ld_leaf  = 1'b0;
 
-      lane_idx = new_hot[c] ? mr_lba[1:0] : lba_q[c][1:0];
-      lane     = rb_data[64*lane_idx +: 64];
-      released = (cp_valid && waitfor_q[c] == cp_ctx) || (gu_valid && waitfor_q[c] == gu_ctx);
-      al_me    = al_valid && al_hot[c];
-      b_me     = bq_valid && bq_hot[c];
-      r_me     = rb_go && rb_hot[c];
+      lane_idx  = new_hot[c] ? mr_lba_copy[c / GROUP][1:0] : lba_q[c][1:0];
+      lane      = rb_data[64*lane_idx +: 64];
+      released  = (cp_valid && waitfor_q[c] == cp_ctx) || (gu_valid && waitfor_q[c] == gu_ctx);
+      al_me     = al_valid && al_hot[c];
+      b_me      = bq_valid && bq_hot[c];
+      r_me      = rb_go && rb_hot[c];
       flushable = (state_q[c] == S_WALK_ISSUE) || (state_q[c] == S_WALK_WAIT)
                   || (state_q[c] == S_WRITE_ISSUE) || (state_q[c] == S_WRITE_WAIT);
 
@@ -789,7 +967,8 @@ module vmw_match
               ent_ld_lane  = 1'b1;
               if (miss_fwd) begin
                 waitfor_d[c] = rb_id;
-                if (mr_write && (lane[1:0] != LEAF_MAPPED) && !(lane[1:0] == LEAF_ZERO && mr_zero)) begin
+                if (mr_write_copy[c / GROUP] && (lane[1:0] != LEAF_MAPPED)
+                    && !(lane[1:0] == LEAF_ZERO && mr_zero)) begin
                   state_d[c] = S_RESTART_WAIT;
                 end else begin
                   state_d[c]  = S_DONE;
@@ -801,7 +980,7 @@ module vmw_match
               end else if (miss_any) begin
                 state_d[c]   = S_RESTART_WAIT;
                 waitfor_d[c] = miss_any_idx;
-              end else if (mr_write && mr_cached) begin
+              end else if (mr_write_copy[c / GROUP] && mr_cached) begin
                 state_d[c] = S_ALLOC_CHECK;
                 own_d[c]   = 1'b1;
               end else begin
@@ -813,7 +992,7 @@ module vmw_match
           end
 
           S_WALK_ISSUE: begin
-            if (ar_sent && ar_hot[c]) begin
+            if (ar_a_load && ar_grant[c]) begin
               state_d[c] = S_WALK_WAIT;
             end
           end
@@ -828,7 +1007,10 @@ module vmw_match
                 state_d[c]  = S_FILL_WAIT;
                 ent_ld_lane = 1'b1;
               end else if (rb_entry[0]) begin
+                // a directory node that finds the leaf linked walks on as the
+                // owner of its line
                 state_d[c]   = S_WALK_ISSUE;
+                dirnode_d[c] = 1'b0;
                 level_d[c]   = (level_q[c] == LVL_ROOT) ? LVL_DIR : LVL_LEAF;
                 node_ld_beat = 1'b1;
               end else if (level_q[c] == LVL_ROOT) begin
@@ -898,17 +1080,24 @@ module vmw_match
             end
           end
 
+          // First pass: the context becomes the directory node and reads the
+          // directory entry again, since the entry that sent it here may have
+          // been read before another context linked the leaf. Second pass,
+          // after that read found no leaf: create it.
           S_CREATE_CHECK: begin
             if (al_me) begin
               if (!al_clear) begin
                 state_d[c]   = S_RESTART_WAIT;
                 own_d[c]     = 1'b0;
+                dirnode_d[c] = 1'b0;
                 waitfor_d[c] = al_wait_idx;
-              end else if (ext_ready) begin
-                state_d[c]   = S_WRITE_ISSUE;
+              end else if (!dirnode_q[c]) begin
+                state_d[c]   = S_WALK_ISSUE;
                 dirnode_d[c] = 1'b1;
-                wkind_d[c]   = WR_ZERO;
-                aux_ld       = 1'b1;
+              end else if (ext_ready) begin
+                state_d[c]  = S_WRITE_ISSUE;
+                wkind_d[c]  = WR_ZERO;
+                ent_ld_leaf = 1'b1;
               end else if (ext_empty) begin
                 state_d[c]  = S_DONE;
                 status_d[c] = ST_NO_SPACE;
@@ -927,7 +1116,6 @@ module vmw_match
                 state_d[c]   = S_WRITE_ISSUE;
                 wkind_d[c]   = WR_ENTRY;
                 ent_ld_alloc = 1'b1;
-                aux_ld       = !zero_q[c];
               end else if (ext_empty) begin
                 state_d[c]  = S_DONE;
                 status_d[c] = ST_NO_SPACE;
@@ -937,7 +1125,7 @@ module vmw_match
           end
 
           S_WRITE_ISSUE: begin
-            if (wr_sent && wr_hot[c]) begin
+            if (wr_take && wr_grant[c]) begin
               state_d[c] = S_WRITE_WAIT;
             end
           end
@@ -955,7 +1143,7 @@ module vmw_match
                 state_d[c]   = S_ALLOC_CHECK;
                 dirnode_d[c] = 1'b0;
                 level_d[c]   = LVL_LEAF;
-                node_ld_aux  = 1'b1;
+                node_ld_leaf = 1'b1;
               end else begin
                 state_d[c] = S_UPDATE_ISSUE;
               end
@@ -963,7 +1151,7 @@ module vmw_match
           end
 
           S_UPDATE_ISSUE: begin
-            if (upd_sent && upd_hot[c]) begin
+            if (up_a_load && up_grant[c]) begin
               state_d[c] = S_UPDATE_WAIT;
             end
           end
@@ -998,8 +1186,8 @@ module vmw_match
         node_d[c] = new_node;
       end else if (node_ld_beat) begin
         node_d[c] = rb_entry[29:2];
-      end else if (node_ld_aux) begin
-        node_d[c] = aux_q[c];
+      end else if (node_ld_leaf) begin
+        node_d[c] = entry_q[c][29:2];
       end else if (node_ld_root) begin
         node_d[c] = root_q[c];
       end else begin
@@ -1010,15 +1198,18 @@ module vmw_match
         entry_d[c] = lane;
       end else if (ent_ld_alloc) begin
         entry_d[c] = al_entry;
+      end else if (ent_ld_leaf) begin
+        entry_d[c] = {34'd0, ext_page, 2'b00};
       end else if (ent_ld_zero) begin
         entry_d[c] = '0;
       end else begin
         entry_d[c] = entry_q[c];
       end
 
-      aux_d[c]   = aux_ld ? ext_page : aux_q[c];
-      work_en[c] = new_hot[c] || node_ld_beat || node_ld_aux || node_ld_root
-                   || ent_ld_lane || ent_ld_alloc || ent_ld_zero || aux_ld;
+      // The gate opens on registered events that may load the group; the
+      // decision itself arrives too late for the gate and picks the data.
+      work_en[c] = new_hot[c] || al_me || (rb_valid && rb_hot[c]) || b_me
+                   || ((state_q[c] == S_WAIT_OWNER) && rb_fill && (waitfor_q[c] == rb_id));
     end
   end
 
@@ -1035,12 +1226,10 @@ module vmw_match
         state_q[g]   <= S_FREE;
         own_q[g]     <= 1'b0;
         dirnode_q[g] <= 1'b0;
-        hold_q[g]    <= 2'd0;
       end else begin
         state_q[g]   <= state_d[g];
         own_q[g]     <= own_d[g];
         dirnode_q[g] <= dirnode_d[g];
-        hold_q[g]    <= hold_d[g];
       end
     end
 
@@ -1049,6 +1238,7 @@ module vmw_match
       waitfor_q[g] <= waitfor_d[g];
       wkind_q[g]   <= wkind_d[g];
       status_q[g]  <= status_d[g];
+      hold_q[g]    <= hold_d[g];
     end
 
     // The key group loads only when the context is taken, so it needs no
@@ -1077,21 +1267,19 @@ module vmw_match
     logic [27:0] root_r;
     logic [27:0] node_r;
     logic [63:0] entry_r;
-    logic [27:0] aux_r;
 
     always_ff @(posedge key_clk) begin
-      write_r <= mr_write;
+      write_r <= mr_write_copy[g / GROUP];
       zero_r  <= mr_zero;
-      vol_r   <= mr_vol;
-      lba_r   <= mr_lba;
+      vol_r   <= mr_vol_copy[g / GROUP];
+      lba_r   <= mr_lba_copy[g / GROUP];
       gen_r   <= mr_gen;
-      root_r  <= mr_root;
+      root_r  <= mr_root_page;
     end
 
     always_ff @(posedge work_clk) begin
       node_r  <= node_d[g];
       entry_r <= entry_d[g];
-      aux_r   <= aux_d[g];
     end
 
     assign write_q[g] = write_r;
@@ -1102,7 +1290,6 @@ module vmw_match
     assign root_q[g]  = root_r;
     assign node_q[g]  = node_r;
     assign entry_q[g] = entry_r;
-    assign aux_q[g]   = aux_r;
   end
 
   // --------------------------------------------------------------------------
@@ -1132,5 +1319,6 @@ module vmw_match
   // --------------------------------------------------------------------------
 
   a_free_ready: assert property (@(posedge clk) disable iff (rst) mr_valid |-> free_valid_q);
+  a_room_kept:  assert property (@(posedge clk) disable iff (rst) mr_valid |-> (free_cnt_q != 8'd0));
 
 endmodule

@@ -5,11 +5,12 @@
 module vmw_walk
   import vmw_pkg::*;
 #(
-  parameter int CONTEXTS = 96
+  parameter int CONTEXTS = 32
 ) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         lk1_valid,
 
   // miss, cycle 3
   input  logic         mis_valid,
@@ -93,16 +94,13 @@ module vmw_walk
   logic                cp_valid;
   logic [3:0]          cp_status;
   logic [63:0]         cp_entry;
-  logic [1:0]          ar_level;
-  logic [27:0]         ar_node;
-  logic [31:2]         ar_lba;
   logic [CONTEXTS-1:0] wr_req;
+  logic [CONTEXTS-1:0] wr_grant;
+  logic                wr_take;
   logic [CONTEXTS-1:0] wr_hot;
-  logic                wr_sent;
   logic [1:0]          wr_kind;
-  logic                wr_zero;
   logic [27:0]         wr_node;
-  logic [27:0]         wr_aux;
+  logic [29:0]         wr_entry;
   logic [17:0]         wr_lba;
   logic                ext_ready;
   logic                ext_empty;
@@ -115,6 +113,7 @@ module vmw_walk
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
+    .lk1_valid     (lk1_valid),
     .mis_valid     (mis_valid),
     .mis_write     (mis_write),
     .mis_cached    (mis_cached),
@@ -141,9 +140,7 @@ module vmw_walk
     .ar_valid      (ar_valid),
     .ar_ready      (ar_ready),
     .ar_ctx        (ar_id),
-    .ar_level      (ar_level),
-    .ar_node       (ar_node),
-    .ar_lba        (ar_lba),
+    .ar_addr       (ar_addr),
     .r_valid       (r_valid),
     .r_ready       (r_ready),
     .r_id          (r_id),
@@ -161,12 +158,12 @@ module vmw_walk
     .cq_done_valid (cq_done_valid),
     .cq_done_ctx   (cq_done_ctx),
     .wr_req        (wr_req),
+    .wr_grant      (wr_grant),
+    .wr_take       (wr_take),
     .wr_hot        (wr_hot),
-    .wr_sent       (wr_sent),
     .wr_kind       (wr_kind),
-    .wr_zero       (wr_zero),
     .wr_node       (wr_node),
-    .wr_aux        (wr_aux),
+    .wr_entry      (wr_entry),
     .wr_lba        (wr_lba),
     .b_valid       (b_valid),
     .b_id          (b_id),
@@ -195,12 +192,12 @@ module vmw_walk
     .ext_page      (ext_page),
     .ext_take      (ext_take),
     .wr_req        (wr_req),
+    .wr_grant      (wr_grant),
+    .wr_take       (wr_take),
     .wr_hot        (wr_hot),
-    .wr_sent       (wr_sent),
     .wr_kind       (wr_kind),
-    .wr_zero       (wr_zero),
     .wr_node       (wr_node),
-    .wr_aux        (wr_aux),
+    .wr_entry      (wr_entry),
     .wr_lba        (wr_lba),
     .aw_valid      (aw_valid),
     .aw_ready      (aw_ready),
@@ -213,18 +210,6 @@ module vmw_walk
   );
 
   assign b_ready = 1'b1;
-
-  // --------------------------------------------------------------------------
-  // Read address
-  // --------------------------------------------------------------------------
-
-  always_comb begin
-    case (ar_level)
-      LVL_ROOT: ar_addr = {ar_node, 12'd0} + {23'd0, ar_lba[31:20], 5'd0};
-      LVL_DIR:  ar_addr = {ar_node, ar_lba[17:11], 5'd0};
-      default:  ar_addr = {ar_node, ar_lba[8:2], 5'd0};
-    endcase
-  end
 
   // --------------------------------------------------------------------------
   // Context memory
@@ -284,7 +269,7 @@ module vmw_walk
   logic [63:0] cp_payload;
 
   assign cp_row     = ctx_rdata[cp_bank][16:0];
-  assign unused_bits = ^{ctx_rdata[0][63:17], ctx_rdata[1][63:17], ar_lba[19:18], ar_lba[10:9]};
+  assign unused_bits = ^{ctx_rdata[0][63:17], ctx_rdata[1][63:17]};
   assign cp_payload = (cp_status <= ST_ZERO) ? cp_entry : 64'd0;
 
   always_ff @(posedge clk) begin

@@ -7,7 +7,7 @@
 module vmw_walk_tb;
   import vmw_pkg::*;
 
-  parameter int CONTEXTS = 96;
+  parameter int CONTEXTS = 32;
 
   // --------------------------------------------------------------------------
   // Clock, reset and ports
@@ -18,7 +18,8 @@ module vmw_walk_tb;
 
   always #0.463 clk = ~clk;
 
-  logic         mis_valid = 1'b0;
+  logic         lk1_valid;
+  logic         mis_valid;
   logic         mis_write;
   logic         mis_cached;
   logic [63:0]  mis_entry;
@@ -80,6 +81,7 @@ module vmw_walk_tb;
     .clk           (clk),
     .rst           (rst),
     .scan_en       (1'b0),
+    .lk1_valid     (lk1_valid),
     .mis_valid     (mis_valid),
     .mis_write     (mis_write),
     .mis_cached    (mis_cached),
@@ -188,6 +190,7 @@ module vmw_walk_tb;
 
   logic [27:0] vol_root [256];
   logic [63:0] written [longint unsigned];
+  bit          dir_pages [longint unsigned];
 
   function automatic logic [63:0] rd_mem(input longint unsigned addr);
     longint unsigned key;
@@ -204,6 +207,7 @@ module vmw_walk_tb;
   endfunction
 
   function automatic void set_dir(input logic [7:0] vol, input logic [31:0] lba, input logic [27:0] page);
+    dir_pages[longint'(page)] = 1'b1;
     wr_mem(root_addr(vol, lba), {34'd0, page, 2'b01});
   endfunction
 
@@ -257,6 +261,7 @@ module vmw_walk_tb;
   // --------------------------------------------------------------------------
 
   typedef struct packed {
+    logic        hit;
     logic        write;
     logic        zero;
     logic        cached;
@@ -273,7 +278,9 @@ module vmw_walk_tb;
   page_t       pipe1;
   logic        pipe0_v = 1'b0;
   logic        pipe1_v = 1'b0;
+  logic        head_v = 1'b0;
   int unsigned gap_pct = 0;
+  int unsigned hit_pct = 0;
 
   // expected record per tag and index
   typedef struct {
@@ -296,20 +303,30 @@ module vmw_walk_tb;
   int unsigned n_memerr = 0;
   int unsigned n_nospace = 0;
 
+  // The front end reads ctx_room in the cycle in which it issues (lk1_valid);
+  // a page that hits leaves the pipeline without a miss.
+  assign lk1_valid = head_v && ctx_room;
+
   always @(posedge clk) begin
     if (!rst) begin
       pipe1   <= pipe0;
       pipe1_v <= pipe0_v;
       pipe0_v <= 1'b0;
-      if (ctx_room && issue_q.size() != 0 && !chance(gap_pct)) begin
-        pipe0   <= issue_q.pop_front();
+      if (lk1_valid) begin
+        if (chance(hit_pct)) begin
+          pipe0     <= '0;
+          pipe0.hit <= 1'b1;
+        end else begin
+          pipe0 <= issue_q.pop_front();
+        end
         pipe0_v <= 1'b1;
       end
+      head_v <= (issue_q.size() != 0) && !chance(gap_pct);
     end
   end
 
   always_comb begin
-    mis_valid  = pipe1_v;
+    mis_valid  = pipe1_v && !pipe1.hit;
     mis_write  = pipe1.write;
     mis_cached = pipe1.cached;
     mis_entry  = pipe1.entry;
@@ -333,6 +350,7 @@ module vmw_walk_tb;
     logic [63:0] entry;
     logic [27:0] leaf;
     lookup(vol, lba, kind, entry, leaf);
+    p.hit    = 1'b0;
     p.write  = write;
     p.zero   = zero;
     p.cached = cached;
@@ -476,11 +494,18 @@ module vmw_walk_tb;
   // Map memory model
   // --------------------------------------------------------------------------
 
+  // A read takes its data at the address handshake and may return much
+  // later, so it can miss a write that completes in between.
   typedef struct {
-    logic [6:0]  id;
-    logic [39:0] addr;
-    int unsigned due;
+    logic [6:0]   id;
+    logic [39:0]  addr;
+    logic [255:0] data;
+    int unsigned  due;
   } txn_t;
+
+  // extra latency for the next read of a beat address
+  int unsigned slow_once [longint unsigned];
+  int unsigned n_stale = 0;
 
   txn_t        reads [$];
   txn_t        bresp [$];
@@ -512,7 +537,12 @@ module vmw_walk_tb;
       rd_busy[ar_id] = 1'b1;
       t.id   = ar_id;
       t.addr = ar_addr;
+      t.data = beat(ar_addr);
       t.due  = cycle + rnd(lat_min, lat_max);
+      if (slow_once.exists(longint'(ar_addr[39:5]))) begin
+        t.due = t.due + slow_once[longint'(ar_addr[39:5])];
+        slow_once.delete(longint'(ar_addr[39:5]));
+      end
       reads.push_back(t);
     end
     ar_ready <= chance(ready_pct);
@@ -534,7 +564,10 @@ module vmw_walk_tb;
         r_valid <= 1'b1;
         r_id    <= reads[pick].id;
         r_owner <= reads[pick].id;
-        r_data  <= beat(reads[pick].addr);
+        r_data  <= reads[pick].data;
+        if (reads[pick].data != beat(reads[pick].addr)) begin
+          n_stale++;
+        end
         r_err   <= rd_fail.exists(longint'(reads[pick].addr[39:5]));
         reads.delete(pick);
       end
@@ -556,7 +589,7 @@ module vmw_walk_tb;
           wr_mem(aw_addr + 40'(8 * e), 64'd0);
         end
       end else begin
-        if (dut.u_alloc.wr_kind == WR_LINK) begin
+        if (dir_pages.exists(longint'(aw_addr[39:12]))) begin
           n_aw_link++;
         end else begin
           n_aw_entry++;
@@ -621,6 +654,9 @@ module vmw_walk_tb;
     cq_done_valid <= done_v1;
     cq_done_ctx   <= done_c1;
     cq_ready      <= chance(cq_ready_pct);
+    if (cq_valid && !cq_ready) begin
+      fail("cache queue push while cq_ready is low");
+    end
     if (cq_valid && cq_ready) begin
       if (cq_fill) begin
         n_fill++;
@@ -694,6 +730,34 @@ module vmw_walk_tb;
     end
     if (!rst && dut.u_match.al_valid && !dut.u_match.al_clear) begin
       n_restart++;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Context accounting: no miss without a free context
+  // --------------------------------------------------------------------------
+
+  int unsigned busy_peak = 0;
+  int unsigned room_low = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      int unsigned busy;
+      busy = 0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (dut.u_match.state_q[c] != 0) begin
+          busy++;
+        end
+      end
+      if (busy > busy_peak) begin
+        busy_peak = busy;
+      end
+      if (dut.u_match.mr_valid && busy == CONTEXTS) begin
+        fail("miss with every context in use");
+      end
+      if (!ctx_room) begin
+        room_low++;
+      end
     end
   end
 
@@ -837,13 +901,29 @@ module vmw_walk_tb;
       add_page(8'd1, lba + 32'd1, 1'b0, 1'b0, 1'b0);
       drain("forward");
     end
+    if (n_attach == 0 || n_fwd == 0) begin
+      fail($sformatf("reads did not attach (%0d) and forward (%0d)", n_attach, n_fwd));
+    end
+
+    // all-miss load on distinct lines: every context in use, none too many
+    lat_min   = 150;
+    lat_max   = 200;
+    busy_peak = 0;
+    room_low  = 0;
+    for (int i = 0; i < CONTEXTS + 40; i++) begin
+      lba = (32'(i / 128) << 9) + 32'(4 * (i % 128));
+      add_page(8'd1, lba, 1'b0, 1'b0, 1'b0);
+    end
+    drain("all miss");
+    if (busy_peak != CONTEXTS || room_low == 0) begin
+      fail($sformatf("all-miss load used %0d of %0d contexts, room low %0d cycles",
+                     busy_peak, CONTEXTS, room_low));
+    end
+    $display("FIGURE busy_peak %0d of %0d", busy_peak, CONTEXTS);
     lat_min      = 4;
     lat_max      = 40;
     ready_pct    = 80;
     cq_ready_pct = 85;
-    if (n_attach == 0 || n_fwd == 0) begin
-      fail($sformatf("reads did not attach (%0d) and forward (%0d)", n_attach, n_fwd));
-    end
 
     refill(250);
 
@@ -885,6 +965,45 @@ module vmw_walk_tb;
     if (n_aw_zero != 4 || n_aw_link != 4) begin
       fail($sformatf("leaf creation wrote %0d zero bursts and %0d links, expected 4 and 4",
                      n_aw_zero, n_aw_link));
+    end
+
+    refill(250);
+
+    // stale directory read: the first write's read of the directory entry
+    // returns after a second write on another line of the same missing leaf
+    // has created and linked the leaf and finished
+    begin
+      int unsigned     zero_before;
+      int unsigned     link_before;
+      int unsigned     stale_before;
+      logic [63:0]     re;
+      longint unsigned dir_beat;
+      lba = 32'd12 << 9;
+      re  = rd_mem(root_addr(8'd1, lba));
+      dir_beat = ({re[29:2], 12'd0} + {lba[17:9], 3'd0}) >> 5;
+      slow_once[dir_beat] = 1500;
+      zero_before  = n_aw_zero;
+      link_before  = n_aw_link;
+      stale_before = n_stale;
+      add_page(8'd1, lba + 32'd8, 1'b1, 1'b0, 1'b0);
+      repeat (100) @(posedge clk);
+      add_page(8'd1, lba + 32'd300, 1'b1, 1'b0, 1'b0);
+      drain("stale");
+      if (n_stale == stale_before) begin
+        fail("the directory read did not return stale data");
+      end
+      if (n_aw_zero != zero_before + 1 || n_aw_link != link_before + 1) begin
+        fail($sformatf("stale read: %0d zero bursts and %0d links, expected 1 and 1",
+                       n_aw_zero - zero_before, n_aw_link - link_before));
+      end
+      for (int p = 0; p < 2; p++) begin
+        logic [31:0] pl;
+        pl = lba + ((p == 0) ? 32'd8 : 32'd300);
+        lookup(8'd1, pl, kind, entry, leaf);
+        if (kind != 2 || !written.exists({8'd1, pl}) || entry != written[{8'd1, pl}]) begin
+          fail($sformatf("stale read: lba %0h holds kind %0d entry %0h", pl, kind, entry));
+        end
+      end
     end
 
     refill(250);
@@ -987,6 +1106,7 @@ module vmw_walk_tb;
     cq_ready_pct = 60;
     ready_pct    = 50;
     gap_pct      = 20;
+    hit_pct      = 10;
     for (int i = 0; i < 1500; i++) begin
       lba = (32'(rnd(0, 1)) << 18) + (32'(rnd(0, 2)) << 9) + 32'(rnd(0, 511));
       if (chance(30)) begin
@@ -1020,9 +1140,10 @@ module vmw_walk_tb;
         fail($sformatf("memory at lba %0h holds %0h, response gave %0h", wl, entry, written[w]));
       end
     end
-    // four leaves and the extent of the failed entry write
-    if (n_alloc != ext_used.size() + 5) begin
-      fail($sformatf("cnt_alloc %0d, extents used %0d plus 5", n_alloc, ext_used.size()));
+    // the leaves and the extent of the failed entry write
+    if (n_alloc != ext_used.size() + n_aw_zero + 1) begin
+      fail($sformatf("cnt_alloc %0d, extents used %0d, leaves %0d plus 1", n_alloc, ext_used.size(),
+                     n_aw_zero));
     end
     if (n_alloc + int'(fr_count) != ext_pushed.size()) begin
       fail($sformatf("extents: %0d granted, %0d in the ring, %0d pushed", n_alloc, fr_count, ext_pushed.size()));
@@ -1037,6 +1158,7 @@ module vmw_walk_tb;
     $display("FIGURE forwarded %0d", n_fwd);
     $display("FIGURE deferred %0d", n_restart);
     $display("FIGURE completions %0d", n_cpl);
+    $display("FIGURE stale_reads %0d", n_stale);
     if (errors == 0) begin
       $display("1 passed, 0 failed");
     end else begin
