@@ -23,22 +23,44 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.9259, "target_ns": 0.9259},
-    {"port": "clk_noc", "period_ns": 0.8, "target_ns": 0.8}
+    {
+      "port": "clk_core",
+      "period_ns": 0.9259,
+      "target_ns": 0.9259
+    },
+    {
+      "port": "clk_noc",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_noc_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_noc_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ojai_vmw_tb",
-    "files": ["tb/vmw_ref_pkg.sv", "tb/vmw_axi_mem.sv", "tb/ojai_vmw_tb.sv"],
+    "files": [
+      "tb/vmw_ref_pkg.sv",
+      "tb/vmw_axi_mem.sv",
+      "tb/ojai_vmw_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +contexts=32",
       "+test=hits",
-      "+test=misses",
+      "+test=misses +contexts=32",
       "+test=range",
       "+test=order",
       "+test=alloc",
@@ -50,9 +72,24 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/vmw_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
