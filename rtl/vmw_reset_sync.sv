@@ -11,6 +11,8 @@ module vmw_reset_sync (
 
   logic sync_meta;
   logic sync_q;
+  logic rst_req;
+  logic bypass;
 
   // No reset on these two flops: they make the reset
   always_ff @(posedge clk) begin
@@ -18,6 +20,17 @@ module vmw_reset_sync (
     sync_q    <= sync_meta;
   end
 
-  assign rst = test_mode ? ~rst_n : sync_q;
+  // The bypass is a kit cell so that synthesis cannot merge it into the
+  // reset's readers; with test_mode held at 0 its output is a constant, and
+  // timing and crossing checks see the port reach only the synchronizer.
+  assign rst_req = ~rst_n;
+
+  AND2x2_ASAP7_75t_L u_bypass (
+    .A (test_mode),
+    .B (rst_req),
+    .Y (bypass)
+  );
+
+  assign rst = bypass | (~test_mode & sync_q);
 
 endmodule

@@ -356,7 +356,9 @@ module ojai_vmw_tb;
       else if (req_q.size() != 0 && req_eligible(req_q[0])) req_cur = req_q.pop_front();
     end
     req_valid = (req_cur != null);
-    req_data = (req_cur != null) ? req_cur.data : {rnd64(), rnd64()};
+    // if rather than ?: so that a coverage build never reads a null handle
+    if (req_cur != null) req_data = req_cur.data;
+    else req_data = {rnd64(), rnd64()};
     if (req_valid && !judge_reset && core_acted && req_ready === 1'b1) begin
       if (trace_rsp) $display("[%0.3f ns] REQ %h", $realtime, req_cur.data);
       model.accept(req_cur.data);
