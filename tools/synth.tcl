@@ -53,7 +53,8 @@ set_keep_hierarchy -in_place {vmw_front vmw_cache vmw_walk vmw_rsp vmw_axi vmw_z
 read_rtl -top $top -parameter CONTEXTS=$env(CONTEXTS) {*}$env(SYNTH_RTL)
 read_sdc -read_dir $env(SIGNOFF_HOME) $env(SYNTH_SDC)
 
-synthesize -effort $env(SYNTH_EFFORT)
+# Inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
 
 report_results
 report_checks -path_count 5

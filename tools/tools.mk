@@ -11,9 +11,18 @@ SYNTH_LEAK_PRICE ?= 0.04
 SYNTH_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFASRHQN* SDF* DHL* DLL* ICGx*DC*
 SYNTH_RUN         = $(GATESYN) tools/synth.tcl
 
-# Layout
-LAYPNR           := laypnr
-LAYPNR_RUN        = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+# Layout, layout pictures and GDS streaming
+PNR_RUN           = tools/pnr.sh
+PICTURE_RUN       = tools/picture.sh
+KLAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+
+# Simulation, lint and equivalence
+SIM_RUN           = tools/sim.sh
+LINT_RUN          = tools/lint.sh
+EQUIV_RUN         = tools/eqcheck.sh
+
+# Formal proofs
+SBY              := sby
 
 # Sign-off
 SIGNOFF          := signoff
