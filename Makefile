@@ -12,12 +12,14 @@ RTL_FILES ?= rtl/vmw_pkg.sv \
 
 FUNC_SDC  := constraints/func.sdc
 SDC_FILES := $(FUNC_SDC) constraints/scan_shift.sdc constraints/ojai_vmw_common.sdc
-FLOW_BASE := flow/config.tcl $(SDC_FILES)
+FLOW_SDC_FILE := constraints/flow.sdc
+FLOW_BASE := flow/config.tcl $(SDC_FILES) $(FLOW_SDC_FILE)
 
-export FLOW_SDC := $(FUNC_SDC)
+export FLOW_SDC := $(FLOW_SDC_FILE)
 export THREADS
 
-.PHONY: all synth floorplan place cts route final views check-floorplan check-cases clean FORCE
+.PHONY: all synth floorplan place cts groute route final views check-floorplan check-cases clean FORCE
+.PHONY: lint xcheck formal unit bench mutants ci-bench early eqcheck scan-sim clock-report picture signoff ci
 all: place
 
 # ----------------------------------------------------------------------------
@@ -61,31 +63,190 @@ $(eval $(call inputs_hash,$(1),$(3) flow/$(2).tcl $(4) $(FLOW_BASE)))
 $(1): $(BUILD)/$(1)/$(1).odb
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
 	STAGE_DIR=$$(@D) STAGE_INPUT=$(3) SYNTH_NETLIST=$(SYNTH_NETLIST) \
-	$$(LAYPNR_RUN) -log $$(@D)/$(1).log flow/$(2).tcl > /dev/null 2>&1 \
+	$$(PNR_RUN) --log $$(@D)/$(1).log flow/$(2).tcl > /dev/null 2>&1 \
 	  || { tail -30 $$(@D)/$(1).log; exit 1; }
 endef
 
 $(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST),flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl))
 $(eval $(call layout_stage,place,place,$(BUILD)/floorplan/floorplan.odb,flow/scan_stitch.tcl))
-$(eval $(call layout_stage,cts,cts,$(BUILD)/place/place.odb,))
-$(eval $(call layout_stage,route,route,$(BUILD)/cts/cts.odb,))
+$(eval $(call layout_stage,cts,cts,$(BUILD)/place/place.odb,flow/scan_order.tcl))
+$(eval $(call layout_stage,groute,groute,$(BUILD)/cts/cts.odb,))
+$(eval $(call layout_stage,route,route,$(BUILD)/groute/groute.odb,))
 $(eval $(call layout_stage,final,final,$(BUILD)/route/route.odb,))
+
+# ----------------------------------------------------------------------------
+# GDS and picture
+# ----------------------------------------------------------------------------
+
+KIT        := $(FLOW_HOME)/platforms/asap7
+MACROS     := fakeram_256x128 fakeram_256x64 fakeram7_128x64
+KIT_LEFS   := $(KIT)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
+KIT_GDS    := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+FINAL_DIR  := $(BUILD)/final
+FINAL_DB   := $(FINAL_DIR)/final.odb
+FINAL_DEF  := $(FINAL_DIR)/ojai_vmw.def
+FINAL_GDS  := $(FINAL_DIR)/ojai_vmw.gds
+FINAL_PNG  := $(FINAL_DIR)/ojai_vmw.png
+
+final: $(FINAL_GDS) $(FINAL_PNG)
+picture: $(FINAL_PNG)
+
+# The memory macros have no layout in the kit and stay black boxes.
+$(FINAL_GDS): $(FINAL_DB) scripts/gds_merge.py
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(FINAL_DEF) --top ojai_vmw \
+	  --tech $(KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+	  --black-box 'fakeram.*' -o $@.new > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
+	mv $@.new $@
+
+$(FINAL_PNG): $(FINAL_DB) scripts/picture.tcl
+	$(PICTURE_RUN) $(FINAL_DEF) $@ $(@D)/picture.log
 
 # ----------------------------------------------------------------------------
 # Checks and views
 # ----------------------------------------------------------------------------
 
 check-floorplan: $(BUILD)/floorplan/floorplan.odb
-	CHECK_DB=$< $(LAYPNR_RUN) scripts/check_floorplan.tcl
+	CHECK_DB=$< $(PNR_RUN) scripts/check_floorplan.tcl
 
 # Each case under tests/cases spoils the floorplan in one way; its check
 # must then fail.
 check-cases: $(BUILD)/floorplan/floorplan.odb
-	LAYPNR_RUN="$(LAYPNR_RUN)" sh scripts/check_cases.sh $<
+	PNR_RUN="$(PNR_RUN)" sh scripts/check_cases.sh $<
 
-views: $(BUILD)/final/final.odb
-	@echo "views: the hand-off views are not written yet" >&2
-	@exit 1
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing model is written in a session of its own, from an SDC
+# without the input driving cell, which the model would otherwise add to
+# every arc.
+VIEWS_DIR     := $(BUILD)/views
+VIEW_CORNERS  := SS TT FF
+VIEWS         := $(addprefix $(VIEWS_DIR)/ojai_vmw,.gds .lef .v .sdc) \
+                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ojai_vmw_$(corner).lib $(VIEWS_DIR)/ojai_vmw_$(corner).spef)
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/ojai_vmw.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/ojai_vmw.v: $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/ojai_vmw.v $@
+
+$(VIEWS_DIR)/run/model.sdc: $(SDC_FILES) scripts/sdc_no_drivers.py
+	@mkdir -p $(@D)
+	python3 scripts/sdc_no_drivers.py $(FUNC_SDC) > $@
+
+$(VIEWS_DIR)/ojai_vmw_%.lib $(VIEWS_DIR)/ojai_vmw_%.spef: $(FINAL_DB) $(VIEWS_DIR)/run/model.sdc flow/views.tcl flow/config.tcl
+	VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(VIEWS_DIR)/run/model.sdc \
+	$(PNR_RUN) --log $(VIEWS_DIR)/run/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/run/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/ojai_vmw.lef $(VIEWS_DIR)/ojai_vmw.sdc &: $(FINAL_DB) $(SDC_FILES) flow/abstract.tcl flow/config.tcl
+	@mkdir -p $(VIEWS_DIR)/run
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(FUNC_SDC) \
+	$(PNR_RUN) --log $(VIEWS_DIR)/run/abstract.log flow/abstract.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/run/abstract.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Shell: the first of the files given that exists
+first_file = for file in $(1); do if [ -f $$file ]; then echo $$file; break; fi; done
+
+lint:
+	LINT_DIR=$(BUILD)/lint $(LINT_RUN) $(RTL_FILES)
+
+xcheck:
+	XCHECK_DIR=$(BUILD)/xcheck scripts/xcheck.sh
+
+formal:
+	@mkdir -p $(BUILD)/formal
+	cd formal && $(SBY) -f --prefix $(abspath $(BUILD))/formal/range_check range_check.sby
+
+unit:
+	BUILD_DIR=$(BUILD)/unit_axi tests/unit/run_axi.sh
+	tests/unit/run_walk.sh $(abspath $(BUILD))/unit_walk
+	@mkdir -p $(BUILD)/unit_lookup
+	cd $(BUILD)/unit_lookup && $(CURDIR)/tests/unit/run_lookup.sh
+
+# The last netlist that the flow has written, against the RTL
+eqcheck:
+	BUILD=$(BUILD) CONTEXTS=$(CONTEXTS) RTL_FILES="$(RTL_FILES)" $(EQUIV_RUN)
+
+# The newest netlist with stitched scan chains
+scan-sim:
+	@netlist=$$($(call first_file,$(FINAL_DIR)/ojai_vmw.v $(BUILD)/route/route.v $(BUILD)/groute/groute.v $(BUILD)/cts/cts.v $(BUILD)/place/place.v)); \
+	if [ -z "$$netlist" ]; then echo "scan-sim: no stitched netlist in $(BUILD)"; exit 1; fi; \
+	echo "SCAN_DIR=$(BUILD)/scan_sim scripts/scan_sim.sh $$netlist"; \
+	SCAN_DIR=$(BUILD)/scan_sim scripts/scan_sim.sh $$netlist
+
+# The routed layout, else the one after the clock tree
+clock-report:
+	@db=$$($(call first_file,$(BUILD)/route/route.odb $(BUILD)/cts/cts.odb)); \
+	if [ -z "$$db" ]; then echo "clock-report: no layout with a clock tree in $(BUILD)"; exit 1; fi; \
+	echo "CLOCK_OUT=$(BUILD)/clock_report scripts/clock_report.sh $$db"; \
+	CLOCK_OUT=$(BUILD)/clock_report scripts/clock_report.sh $$db
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every run empties its output folder, so each partial run has its own.
+SIGNOFF_CONFIG := signoff/ojai_vmw.toml
+SIGNOFF_DIR    := $(BUILD)/signoff
+SIGNOFF_RUN     = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+bench:
+	$(SIGNOFF_RUN) --only design,bench --out $(SIGNOFF_DIR)/ojai_vmw.bench
+
+mutants:
+	$(SIGNOFF_RUN) --only bench,mutants --out $(SIGNOFF_DIR)/ojai_vmw.mutants
+
+ci-bench:
+	$(SIGNOFF_RUN) --only lock,design,bench --out $(SIGNOFF_DIR)/ojai_vmw.ci
+
+# Constraints and taps on the placed design, else on the synthesized netlist
+early:
+	@design=$$($(call first_file,$(BUILD)/place/place.def $(SYNTH_NETLIST))); \
+	if [ -z "$$design" ]; then echo "early: no placed design and no netlist in $(BUILD)"; exit 1; fi; \
+	echo "$(SIGNOFF_RUN) --early $$design --out $(SIGNOFF_DIR)/ojai_vmw.early"; \
+	$(SIGNOFF_RUN) --early $$design --out $(SIGNOFF_DIR)/ojai_vmw.early
+
+# The configuration names the files under build/, so the whole run needs
+# the default build folder.
+signoff:
+	@if [ "$(BUILD)" != build ]; then echo "signoff: $(SIGNOFF_CONFIG) reads build/, so BUILD must be build"; exit 1; fi
+	$(MAKE) clean
+	$(MAKE) final
+	@failed=""; \
+	$(SIGNOFF_RUN) || failed="$$failed signoff"; \
+	for check in xcheck scan-sim clock-report formal; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: all passed"
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Each step with the steps it needs; the layout stages after placement
+# join later.
+CI_STEPS := lint xcheck formal unit ci-bench synth floorplan:synth place:floorplan \
+            check-floorplan:floorplan check-cases:floorplan early:place eqcheck:place
+
+ci:
+	@mkdir -p $(BUILD)
+	scripts/ci.sh $(BUILD)/ci.txt $(CI_STEPS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final
+	rm -rf $(BUILD)/views $(BUILD)/equiv $(BUILD)/lint $(BUILD)/xcheck $(BUILD)/formal $(BUILD)/scan_sim
+	rm -rf $(BUILD)/clock_report $(BUILD)/unit_axi $(BUILD)/unit_walk $(BUILD)/unit_lookup

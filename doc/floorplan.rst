@@ -5,12 +5,12 @@ Ojai-VMW floorplan
 1 Outline
 =========
 
-The block is a rectangle of 2.5:1, long side east to west. Its core holds the standard
-cells and the 20 memory macros at 62% utilization, counted as the area of the synthesized
-cells plus the macros over the core area. ``flow/floorplan.tcl`` computes the outline from
-the netlist, with an even number of rows (0.27 um) and a width on the site grid (0.054 um),
-and leaves 1.08 um between core and die for the pins. The scan flops, which replace the
-plain flops after that, raise the utilization by about three points.
+The block is a rectangle, long side east to west. Its core holds the standard cells and the
+20 memory macros at 62% utilization, counted as the area of the synthesized cells plus the
+macros over the core area. ``flow/floorplan.tcl`` computes the outline from the netlist, with
+an even number of rows (0.27 um) and a width on the site grid (0.054 um), and leaves 1.08 um
+between core and die for the pins. The scan flops, which replace the plain flops after that,
+raise the utilization by about three points.
 
 The macro row sets the least width, as the following table shows.
 
@@ -25,8 +25,10 @@ east column             12 or more the rest of the core width
 
 A bank pair is a way in MY, an 8 um channel, and a way in R0, so both macros' pins (M4, on
 the west edge of an R0 macro) face the channel. Pairs meet back to back with 2 um between
-them. The row needs 388.2 um, and the synthesized area of the plan (about 12,500 um2 of cells
-and 25,300 um2 of macros) gives a core of about 390 x 155 um.
+them. The row needs 388.2 um. At 2.5:1 the area would give a core narrower than that, so the
+core takes the row's width and its height follows from the area at 62%. For the synthesized
+netlist at 32 contexts (11,889 um2 of cells and 25,301 um2 of macros) the core is
+388.26 x 154.98 um, 2.51:1, and 70 um of it lie below the macro row.
 
 2 Macros
 ========
@@ -34,11 +36,13 @@ and 25,300 um2 of macros) gives a core of about 390 x 155 um.
 The 17 large macros (fakeram_256x128) stand in one row whose north edge is that of the core,
 with the origin on the M4 pitch (0.048 um) so that the pins lie on tracks. The two context
 memories (``u_walk/u_ctxmem0`` and ``u_ctxmem1``, fakeram7_128x64) and the free ring
-(``u_walk/u_alloc/u_ring``, fakeram_256x64) stand against the row's south side, each under
-the R0 way of a pair (bank 1 way 3, bank 2 way 1, bank 2 way 3). They are turned MY, so their
-pins face east into the open area under the next pair, and none blocks a channel. A halo of
-1 um keeps rows off every macro, and soft placement blockages of 8 x 12 um over each channel's
-south end keep global placement from crowding the wires that leave the channel.
+(``u_walk/u_alloc/u_ring``, fakeram_256x64) stand 2 um below the row, each under the R0 way of
+a pair (bank 1 way 3, bank 2 way 1, bank 2 way 3). Abutting the row, they left the router a
+spacing fault on M4 where the pin wires of the macro above leave its south-west corner. They
+are turned MY, so their pins face east into the open area under the next pair, and none blocks
+a channel. A halo of 1 um keeps rows off every macro, and soft placement blockages of
+8 x 12 um over each channel's south end keep global placement from crowding the wires that
+leave the channel.
 
 The scripts find each macro by its instance path and check its master, and stop on any macro
 that the plan does not name.
@@ -59,7 +63,10 @@ south  ``axi_*``                      M3, M5         whole edge
 north  clocks, resets, scan, test     M5             middle 80%, chain by chain
 ====== ============================== ============== ===================================
 
-The macros obstruct M1 to M4, so north pins are on M5 only. ``flow/pins.tcl`` fails on a
+The macros obstruct M1 to M4, so north pins are on M5 only. Over the macro row only M6 runs
+east to west, since M4 is obstructed and M8 carries the supply. The pass-through ports
+therefore stay below the row: with them beside the row, its 576 nets crossed on M6 over the
+macros, and the placement's routing estimate rose from about 2,900 to 21,000 faults. ``flow/pins.tcl`` fails on a
 pin whose layer is not its edge's, or whose first 5 um towards the core cross a macro that
 blocks its layer.
 
@@ -117,3 +124,42 @@ flops are cut into 16 chains: 15 of the clk_core flops and one of the clk_noc fl
 their pins. No chain ends on a synchronizer's first stage. The scan outputs, which the RTL
 ties low, are taken from their tie cells, and ``scan_en`` gets a tree of BUFx4 with at most
 24 loads each where placement has not buffered it.
+
+7 Placement
+===========
+
+Global placement is timing-driven at a target density of 0.62, the share of the free area
+that the cells fill, so that the logic spreads over the whole area below the row and into the
+columns and channels. The scan chains are stitched after the first pass, and an incremental
+pass places them among the rest. Repair then sizes and buffers, with SLVT cells only where LVT
+and RVT do not close a path. Layout is timed with ``constraints/flow.sdc``: the functional
+constraints with ``scan_en`` left free, so that the shift paths between neighbouring flops get
+hold repair too. Since ``scan_en`` changes only with the clocks stopped, its paths have no
+setup check there.
+
+8 Clock trees
+=============
+
+``clk_core`` and ``clk_noc`` each get a tree from their pins at the north centre, of LVT
+buffers (BUFx4, BUFx8, BUFx12f, BUFx16f at the root), with a skew limit of 40 ps and a slew
+aim of 60 ps at the slow corner. Clock wires are estimated as M5. The macros' clock pins are
+taken off the net before the tree is built, because the tree builder would give them a tree
+of their own, clocked well ahead of the registers. Afterwards each macro gets a BUFx8 beside
+its pin, fed from the ungated net of the register tree whose arrival, with the buffer and its
+wire, comes nearest the mean clock arrival at the registers. Feeds are tried one macro at a
+time, by the measured arrival, up to six per macro, and the best is kept.
+
+Nets of the tree that drive only tree buffers take a rule of double spacing. Double width is
+not used: the kit's vias are as wide as the metal, so the router draws such wires at the least
+width and drops their spacing too. After the tree the constraints are read again, so that
+port budgets count from the mean arrival, and setup and hold are repaired at the SS and FF
+corners with 5 ps of hold margin. The macros ask 50 ps of hold on every input, so most hold
+buffers sit on macro inputs and on the scan paths between neighbouring flops.
+
+9 Routing
+=========
+
+Global routing uses M2 to M7 at full capacity and must end without overflow; setup and hold
+are then repaired on its parasitics, and the routes are updated. Detailed routing uses M2 to
+M7, and M8 and M9 carry only the supply straps. The database and DEF are saved after each of
+the stages ``groute`` and ``route``, and the routed timing is read from extracted parasitics.

@@ -18,19 +18,25 @@ set cell_lefs     [list \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
 
-# Slow corner: SS, 0.63 V, 100 C
-set slow_libs {}
-foreach vt {LVT RVT SLVT} {
-  lappend slow_libs \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Liberty by corner: SS (0.63 V, 100 C) for setup, FF (0.77 V, 0 C) for
+# hold. The macros have one view, read at both.
+proc corner_libs {corner} {
+  global lib_dir macro_masters
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    lappend libs \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    lappend libs $lib_dir/$macro.lib
+  }
+  return $libs
 }
-foreach macro $macro_masters {
-  lappend slow_libs $lib_dir/$macro.lib
-}
+set slow_libs [corner_libs SS]
 
 set site_name     asap7sc7p5t
 set tap_master    TAPCELL_ASAP7_75t_R
@@ -50,6 +56,7 @@ set east_column_min   12.0
 set channel_width     8.0
 set pair_gap          2.0
 set macro_halo        1.0
+set lower_gap         2.0
 set mouth_depth       6.0
 
 # Taps: the kit's rule is 30 um from any cell to a tap
@@ -99,14 +106,43 @@ set scan_inverter     INVx1_ASAP7_75t_R
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density     0.70
+set place_density     0.62
 set place_pad         1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer   BUFx16f_ASAP7_75t_L
+set cts_macro_buffer  BUFx8_ASAP7_75t_L
+# Feed search for the macro buffers: reach in um, buffer delay in ps and
+# wire delay in ps per um, from the first trees
+set cts_macro_reach   150.0
+set cts_macro_delay   45.0
+set cts_macro_wire_delay 0.6
+set cts_macro_tolerance 10.0
+set cts_macro_tries   6
+set cts_max_skew      40.0
+set cts_max_slew      60.0
+set cts_wire_layer    M5
+set hold_margin       5.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routing counts every track: with a share held back on M2 to M4
+# the router ended over the reduced capacity on some gcell edges.
+set route_layer_adjustment {}
+set antenna_diode     {}
 
 # ----------------------------------------------------------------------------
 # Common steps
 # ----------------------------------------------------------------------------
 
-proc read_kit {} {
+# With corners given, each gets its own Liberty; else the slow one alone.
+proc read_kit {{corners {}}} {
   global tech_lef cell_lefs macro_masters lef_dir slow_libs
   read_lef $tech_lef
   foreach lef $cell_lefs {
@@ -115,8 +151,17 @@ proc read_kit {} {
   foreach macro $macro_masters {
     read_lef $lef_dir/$macro.lef
   }
-  foreach lib $slow_libs {
-    read_liberty $lib
+  if {[llength $corners] == 0} {
+    foreach lib $slow_libs {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -126,9 +171,9 @@ proc set_parasitics {} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
-proc read_stage {db_file} {
+proc read_stage {db_file {corners {}}} {
   global dont_use
-  read_kit
+  read_kit $corners
   read_db $db_file
   read_sdc $::env(FLOW_SDC)
   set_parasitics
@@ -140,4 +185,21 @@ proc write_stage {name} {
   write_db  $dir/$name.odb
   write_def $dir/$name.def
   write_verilog $dir/$name.v
+}
+
+# Worst and total slack of each clock's path group, setup and hold
+proc report_clock_slack {} {
+  foreach clock {clk_core clk_noc} {
+    foreach delay {max min} {
+      set paths [find_timing_paths -path_delay $delay -path_group $clock \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+      set total 0.0
+      foreach path $paths {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      set worst [get_property [find_timing_paths -path_delay $delay -path_group $clock] slack]
+      puts [format "%s %s: worst %.1f ps, total %.1f ps, %d ends failing" \
+        [expr {$delay eq "max" ? "setup" : "hold"}] $clock $worst $total [llength $paths]]
+    }
+  }
 }

@@ -37,19 +37,23 @@ set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_h    [expr {sqrt($core_area / $core_aspect)}]
 set core_w    [expr {$core_area / $core_h}]
 
-# Even row count, so the rails at both core edges are of one net
-set core_h    [expr {2 * $row_h * round($core_h / $row_h / 2)}]
-set core_w    [expr {$site_w * round($core_w / $site_w)}]
-
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_w $core_h]
-
 # Macro row width: west column, volume table, eight facing pairs, east column
-set big_w     16.72
+set big_w     [expr {double([[[ord::get_db] findMaster fakeram_256x128] getWidth]) / $dbu}]
 set row_need  [expr {$west_column + 17 * $big_w + 8 * $channel_width + 8 * $pair_gap + $east_column_min}]
+
+# The row sets the width where the area alone gives less; the height then
+# comes from the area, so the utilization stays as planned.
 if {$core_w < $row_need} {
-  error "core width [format %.2f $core_w] um is below the macro row's [format %.2f $row_need] um"
+  set core_w $row_need
+  set core_h [expr {$core_area / $core_w}]
 }
+
+# Even row count, so the rails at both core edges are of one net
+set core_w    [expr {$site_w * ceil($core_w / $site_w - 1e-6)}]
+set core_h    [expr {2 * $row_h * ceil($core_h / $row_h / 2 - 1e-6)}]
+
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, aspect %.2f:1, row %.2f um" \
+  $cell_area $macro_area $core_w $core_h [expr {$core_w / $core_h}] $row_need]
 
 set die_w [expr {$core_w + 2 * $core_margin}]
 set die_h [expr {$core_h + 2 * $core_margin}]

@@ -94,6 +94,8 @@ puts [format "macro row: y %.3f, east column %.2f um" $row_y [expr {$core_x1 - $
 
 # Each sits under the east macro of a pair, clear of the channel to its
 # west, with its pins facing east into the open area under the next pair.
+# A gap below the row keeps the pin wires of the macro above, which leave
+# at its south-west corner, off the lower macro's obstruction.
 set lower_macros {
   u_walk/u_ctxmem0/u_macro       fakeram7_128x64 u_cache/u_bank1_way3/u_macro
   u_walk/u_ctxmem1/u_macro       fakeram7_128x64 u_cache/u_bank2_way1/u_macro
@@ -105,7 +107,8 @@ foreach {name master above} $lower_macros {
   set above_box [[dict get $macro_insts $above] getBBox]
   set above_x [expr {double([$above_box xMin]) / $dbu}]
   set above_y [expr {double([$above_box yMin]) / $dbu}]
-  place_macro -macro_name [$inst getName] -location [list $above_x [expr {$above_y - $height}]] -orientation MY
+  set y [expr {$m4_pitch * floor(($above_y - $height - $lower_gap) / $m4_pitch)}]
+  place_macro -macro_name [$inst getName] -location [list $above_x $y] -orientation MY
 }
 
 dict for {name inst} $macro_insts {

@@ -11,12 +11,12 @@ set stage_dir $::env(STAGE_DIR)
 # Global placement and scan chains
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+global_placement -timing_driven -routability_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
 
 source flow/scan_stitch.tcl
 
 # The chains and the enable tree are new: place them among the rest
-global_placement -incremental -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+global_placement -incremental -timing_driven -routability_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
 
 # ----------------------------------------------------------------------------
 # Repair and legal placement
@@ -43,27 +43,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_design_area
 
-# Setup slack by capturing clock
-set worst {}
-set total {}
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-  set clock [get_name [get_property $path endpoint_clock]]
-  set slack [get_property $path slack]
-  if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
-    dict set worst $clock $slack
-  }
-  if {![dict exists $total $clock]} {
-    dict set total $clock 0.0
-  }
-  dict set total $clock [expr {[dict get $total $clock] + $slack}]
-}
-foreach clock {clk_core clk_noc} {
-  if {[dict exists $worst $clock]} {
-    puts [format "setup %s: WNS %.1f ps, TNS %.1f ps" $clock [dict get $worst $clock] [dict get $total $clock]]
-  } else {
-    puts "setup $clock: met"
-  }
-}
+report_clock_slack
 report_tns
 report_wns
 report_worst_slack -max
@@ -75,5 +55,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Congestion at a trial global route
 global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
 report_wire_length -net * -summary
+check_routability -report_file $stage_dir/routability.rpt
 
 write_stage place

@@ -8,7 +8,7 @@ passed=0
 failed=0
 for case in tests/cases/*.tcl; do
   expect=$(sed -n 's/^# expect: //p' "$case")
-  output=$(CHECK_DB=$database CHECK_CASE=$case ${LAYPNR_RUN:-laypnr -exit} scripts/check_floorplan.tcl 2>&1)
+  output=$(CHECK_DB=$database CHECK_CASE=$case ${PNR_RUN:-tools/pnr.sh} scripts/check_floorplan.tcl 2>&1)
   status=$?
   if [ $status -ne 0 ] && printf '%s\n' "$output" | grep -q -- "$expect"; then
     echo "ok   $case: $expect"

@@ -7,10 +7,16 @@ cd "$(dirname "$0")/.."
 
 # Layout: first argument, else CLOCK_DB, else the routed stage
 db=${1:-${CLOCK_DB:-build/route/route.odb}}
-tool=${CLOCK_TOOL:-laypnr}
 out=${CLOCK_OUT:-build/clock_report}
 threads=${THREADS:-2}
 mkdir -p "$out"
+
+# Layout tool: that of the flow, or CLOCK_TOOL (openroad, which needs a DEF)
+if [ -n "${CLOCK_TOOL:-}" ]; then
+  run=("$CLOCK_TOOL" -threads "$threads" -no_splash -exit)
+else
+  run=(tools/pnr.sh)
+fi
 
 if [ ! -f "$db" ]; then
   echo "clock_report: no layout $db"
@@ -23,15 +29,11 @@ for mode in func scan_shift; do
   for corner in SS FF; do
     log="$out/${mode}_${corner}.log"
     spef_variable="CLOCK_SPEF_${corner}"
-    options=()
-    if [ "$tool" = laypnr ]; then
-      options=(-threads "$threads")
-    fi
     pins="$out/${mode}_${corner}_pins.txt"
     rm -f "$pins"
     if CLOCK_DB="$db" CLOCK_CORNER="$corner" CLOCK_SDC="constraints/$mode.sdc" \
        CLOCK_SPEF="${!spef_variable:-}" CLOCK_PIN_REPORT="$pins" \
-       "$tool" "${options[@]}" -no_splash -exit scripts/clock_report.tcl > "$log" 2>&1 &&
+       THREADS=$threads "${run[@]}" scripts/clock_report.tcl > "$log" 2>&1 &&
        grep -q "^clock report: pass" "$log"; then
       result=pass
       passed=$((passed + 1))

@@ -2,8 +2,9 @@
 # clock_report.tcl : clock tree latency, skew and slew of one corner
 # ============================================================================
 
-# Inputs come from the environment, so that openroad and laypnr both run it:
-#   CLOCK_DB          layout after the clock tree (.def, or .odb in laypnr)
+# Inputs come from the environment, so that openroad and the flow's layout
+# tool both run it:
+#   CLOCK_DB          layout after the clock tree (.def, or .odb in the flow's tool)
 #   CLOCK_CORNER      SS, FF or TT; CLOCK_LIBS replaces the kit's list
 #   CLOCK_SDC         constraints/func.sdc or constraints/scan_shift.sdc
 #   CLOCK_SPEF        parasitics; placement estimate when unset

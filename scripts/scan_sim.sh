@@ -5,14 +5,23 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-netlist=${1:-${SCAN_NETLIST:-build/final/final.v}}
+# Netlist: first argument, else SCAN_NETLIST, else the last stitched one
+netlist=${1:-${SCAN_NETLIST:-}}
+if [ -z "$netlist" ]; then
+  for candidate in build/final/ojai_vmw.v build/route/route.v build/groute/groute.v build/cts/cts.v build/place/place.v; do
+    if [ -f "$candidate" ]; then
+      netlist=$candidate
+      break
+    fi
+  done
+fi
 build=${SCAN_DIR:-build/scan_sim}
 threads=${THREADS:-2}
 seed=${SEED:-1}
 chains=${SCAN_CHAINS:-16}
 mkdir -p "$build"
 
-if [ ! -f "$netlist" ]; then
+if [ -z "$netlist" ] || [ ! -f "$netlist" ]; then
   echo "scan_sim: no netlist $netlist"
   echo "scan_sim: 0 passed, 1 failed"
   exit 1
@@ -48,16 +57,21 @@ if ! python3 scripts/scan_chains.py "$netlist" --chains "$chains" --seed "$seed"
   exit 1
 fi
 
+# Taps, filler and decap cells have no function: empty modules stand in
+grep -o -E '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' "$netlist" | sort -u |
+  awk '{ print "module " $1 " ();\nendmodule" }' > "$build/physical_cells.v"
+
 {
   echo "$build/cells.v"
   echo "$build/clock_gates.v"
+  echo "$build/physical_cells.v"
   ls tb/models/fakeram*.sv
   echo "$netlist"
   echo "$build/scan_tb.sv"
 } > "$build/scan_sim.f"
 
 log="$build/scan_sim.log"
-poppy sim -f "$build/scan_sim.f" --top scan_tb -nospecify --seed "$seed" --threads "$threads" > "$log" 2>&1
+THREADS=$threads tools/sim.sh --files "$build/scan_sim.f" --top scan_tb --no-specify --seed "$seed" > "$log" 2>&1
 status=$?
 grep -E "scan_tb|rror" "$log" | head -30
 

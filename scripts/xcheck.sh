@@ -21,7 +21,7 @@ mkdir -p "$build"
 } > "$build/xcheck.f"
 
 log="$build/xcheck.log"
-poppy sim -f "$build/xcheck.f" --top xcheck_tb --seed "$seed" --threads "$threads" $plusargs > "$log" 2>&1
+THREADS=$threads tools/sim.sh --files "$build/xcheck.f" --top xcheck_tb --seed "$seed" $plusargs > "$log" 2>&1
 status=$?
 grep -E "xcheck_tb|rror" "$log" | head -40
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_axi.sh : map-memory port testbench in poppy and Verilator
+# run_axi.sh : map-memory port testbench in two simulators
 # ============================================================================
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -49,15 +49,15 @@ else
   failed=$((failed + 1))
 fi
 
-# poppy
+# Four-state simulator
 for seed in $seeds; do
-  log="$build/poppy_$seed.log"
-  if poppy sim -f "$build/vmw_axi_tb.f" --top vmw_axi_tb --timescale 1ps/1fs --seed "$seed" \
-       --threads "$threads" $plusargs > "$log" 2>&1 && grep -q "vmw_axi_tb: PASS" "$log"; then
-    echo "poppy seed $seed: pass"
+  log="$build/sim_$seed.log"
+  if THREADS=$threads tools/sim.sh --files "$build/vmw_axi_tb.f" --top vmw_axi_tb --timescale 1ps/1fs \
+       --seed "$seed" $plusargs > "$log" 2>&1 && grep -q "vmw_axi_tb: PASS" "$log"; then
+    echo "sim seed $seed: pass"
     passed=$((passed + 1))
   else
-    echo "poppy seed $seed: FAIL (see $log)"
+    echo "sim seed $seed: FAIL (see $log)"
     failed=$((failed + 1))
   fi
 done

@@ -18,7 +18,7 @@ run() {
   local top=$1
   shift
   echo "== $top, seed $seed"
-  poppy sim --top "$top" --seed "$seed" --threads "${THREADS:-3}" $models $wrappers "$@"
+  THREADS=${THREADS:-3} "$root/tools/sim.sh" --top "$top" --seed "$seed" $models $wrappers "$@"
 }
 
 if [ "$which" = lookup ] || [ "$which" = all ]; then

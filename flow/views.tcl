@@ -1,0 +1,53 @@
+# ============================================================================
+# views.tcl : parasitics and timing model of the block at one corner
+# ============================================================================
+
+source flow/config.tcl
+
+set corner    $::env(VIEWS_CORNER)
+set views_dir $::env(VIEWS_DIR)
+
+# Kit, with this corner's Liberty alone
+# With several corners loaded, each model gets the slow clock-to-output.
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach macro $macro_masters {
+  read_lef $lef_dir/$macro.lef
+}
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+# The memory macros have one view for every corner.
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_db $::env(VIEWS_DB)
+
+# Constraints without the input driving cell, which would otherwise be
+# counted into every arc of the model.
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/${top_name}_$corner.spef
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name ${top_name}_$corner $views_dir/${top_name}_$corner.lib
