@@ -69,7 +69,7 @@ endef
 
 $(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST),flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl))
 $(eval $(call layout_stage,place,place,$(BUILD)/floorplan/floorplan.odb,flow/scan_stitch.tcl))
-$(eval $(call layout_stage,cts,cts,$(BUILD)/place/place.odb,flow/scan_order.tcl))
+$(eval $(call layout_stage,cts,cts,$(BUILD)/place/place.odb,))
 $(eval $(call layout_stage,groute,groute,$(BUILD)/cts/cts.odb,))
 $(eval $(call layout_stage,route,route,$(BUILD)/groute/groute.odb,))
 $(eval $(call layout_stage,final,final,$(BUILD)/route/route.odb,))

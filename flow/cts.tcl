@@ -208,8 +208,6 @@ dict for {name entry} $macro_pins {
     $name $arrival [expr {$arrival - [dict get $target $port]}] [[lindex [dict get $macro_feeds $name] 1 0] getName]]
 }
 
-source flow/scan_order.tcl
-
 # ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------
