@@ -242,14 +242,24 @@ module ojai_vmw_tb;
     side = {rnd32(), 12'(rnd32()), p.index, p.tag, beat == 63, beat == 0, 1'b1};
   endfunction
 
+  // Handle tests stand alone in their own if, never inside a longer
+  // condition: Verilator's coverage build evaluates such conditions wrongly.
   function automatic void drive_pt();
     bit [511:0] data;
     bit [63:0]  side;
-    if (pt_cur == null && pt_q.size() != 0) begin
-      pt_cur = pt_q.pop_front();
-      pt_beat = 0;
+    bit         page_beat;
+    if (pt_cur == null) begin
+      if (pt_q.size() != 0) begin
+        pt_cur = pt_q.pop_front();
+        pt_beat = 0;
+      end
     end
-    if (pt_cur != null && !(pt_beat > 0 && chance(pt_cur.gap_pct))) begin
+    page_beat = 0;
+    if (pt_cur != null) begin
+      if (pt_beat == 0) page_beat = 1;
+      else page_beat = !chance(pt_cur.gap_pct);
+    end
+    if (page_beat) begin
       pt_page_beat(pt_cur, pt_beat, data, side);
       if (pt_beat == 0) pt_cur.start_cycle = cycle;
       if (pt_beat == 63) begin
@@ -282,7 +292,25 @@ module ojai_vmw_tb;
 
   function automatic bit req_eligible(vmw_req r);
     if (r.dep == null) return 1;
-    return r.dep.done_cycle >= 0 && cycle >= r.dep.done_cycle + r.gap;
+    if (r.dep.done_cycle < 0) return 0;
+    return cycle >= r.dep.done_cycle + r.gap;
+  endfunction
+
+  function automatic bit req_done(vmw_req r);
+    if (!r.accepted) return 0;
+    if (r.desc == null) return 0;
+    return r.desc.left == 0;
+  endfunction
+
+  // requests queued or being presented
+  function automatic bit req_pending();
+    if (req_cur != null) return 1;
+    return req_q.size() != 0 || req_hi.size() != 0;
+  endfunction
+
+  function automatic bit pt_pending();
+    if (pt_cur != null) return 1;
+    return pt_q.size() != 0;
   endfunction
 
   function automatic void core_step();
@@ -351,14 +379,26 @@ module ojai_vmw_tb;
     end
 
     // requests
-    if (req_cur == null && !req_hold) begin
-      if (req_hi.size() != 0 && req_eligible(req_hi[0])) req_cur = req_hi.pop_front();
-      else if (req_q.size() != 0 && req_eligible(req_q[0])) req_cur = req_q.pop_front();
+    if (req_cur == null) begin
+      bit from_hi = 0;
+      bit from_q = 0;
+      if (req_hi.size() != 0) from_hi = req_eligible(req_hi[0]);
+      if (req_q.size() != 0) from_q = req_eligible(req_q[0]);
+      if (req_hold) begin
+        // nothing new presented
+      end else if (from_hi) begin
+        req_cur = req_hi.pop_front();
+      end else if (from_q) begin
+        req_cur = req_q.pop_front();
+      end
     end
-    req_valid = (req_cur != null);
-    // if rather than ?: so that a coverage build never reads a null handle
-    if (req_cur != null) req_data = req_cur.data;
-    else req_data = {rnd64(), rnd64()};
+    if (req_cur != null) begin
+      req_valid = 1'b1;
+      req_data = req_cur.data;
+    end else begin
+      req_valid = 1'b0;
+      req_data = {rnd64(), rnd64()};
+    end
     if (req_valid && !judge_reset && core_acted && req_ready === 1'b1) begin
       if (trace_rsp) $display("[%0.3f ns] REQ %h", $realtime, req_cur.data);
       model.accept(req_cur.data);
@@ -435,7 +475,7 @@ module ojai_vmw_tb;
 
   task automatic wait_done(vmw_req r, int limit = 20000);
     int n = 0;
-    while (!(r.accepted && r.desc != null && r.desc.left == 0)) begin
+    while (!req_done(r)) begin
       @(tick);
       n++;
       if (n > limit) begin
@@ -455,7 +495,7 @@ module ojai_vmw_tb;
     int          n = 0;
     int unsigned ar0;
     int unsigned aw0;
-    while (req_q.size() != 0 || req_hi.size() != 0 || req_cur != null || model.open_count() != 0) begin
+    while (req_pending() || model.open_count() != 0) begin
       @(tick);
       n++;
       if (n > limit) begin
@@ -473,7 +513,7 @@ module ojai_vmw_tb;
   endtask
 
   task automatic pt_wait();
-    while (pt_q.size() != 0 || pt_cur != null) @(tick);
+    while (pt_pending()) @(tick);
   endtask
 
   function automatic vmw_pt_page new_page(bit [7:0] tag, int index, bit zero, int gap_pct = 0);
@@ -861,11 +901,16 @@ module ojai_vmw_tb;
 
   // pages with data ahead of their descriptors, and their runs, within the verdict store
   function automatic bit verdict_room(int len);
-    int pages = model.vq.size() + pt_q.size() + (pt_cur != null) + len;
+    int pages = model.vq.size() + pt_q.size() + len;
     int runs = 0;
+    if (pt_cur != null) pages++;
     foreach (model.open_pages[i]) if (model.open_pages[i].kind == K_WRITE) pages++;
     foreach (req_q[i]) if (req_q[i].data[1:0] == OP_WRITE) runs++;
-    foreach (model.by_tag[i]) if (model.by_tag[i] != null && model.by_tag[i].op == OP_WRITE) runs++;
+    foreach (model.by_tag[i]) begin
+      if (model.by_tag[i] != null) begin
+        if (model.by_tag[i].op == OP_WRITE) runs++;
+      end
+    end
     return pages <= 448 && runs <= 24;
   endfunction
 
@@ -878,7 +923,7 @@ module ojai_vmw_tb;
     while (cycle < stop) begin
       // read after a write's response returns the new entry
       for (int i = followed.size() - 1; i >= 0; i--) begin
-        if (followed[i].accepted && followed[i].desc != null && followed[i].desc.left == 0) begin
+        if (req_done(followed[i])) begin
           int t = model.alloc_tag();
           if (t >= 0) begin
             vmw_req f = new();

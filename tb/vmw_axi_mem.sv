@@ -137,7 +137,9 @@ module vmw_axi_mem (
       if (data != 0 || strb != 32'hffff_ffff)
         fail($sformatf("AXI: zero burst at %h beat %0d carries data %h strobes %h", w.addr,
                        w.beats - 1, data, strb));
-      if (w.beats == int'(w.len) + 1 && model != null) model.zero_burst_data(w.wid, err);
+      if (w.beats == int'(w.len) + 1) begin
+        if (model != null) model.zero_burst_data(w.wid, err);
+      end
     end
     if (w.beats == int'(w.len) + 1) begin
       w.due = $realtime + write_ns + real'(rnd(jitter_ns + 1));
@@ -226,7 +228,9 @@ module vmw_axi_mem (
       if (w_data_q.size() > 256) fail("AXI: write data far ahead of its address");
 
       // read data, in order per ID
-      if (r_cur == null && !chance(r_stall_pct)) begin
+      if (r_cur != null) begin
+        // beat still offered
+      end else if (!chance(r_stall_pct)) begin
         automatic bit seen_id[bit [6:0]];
         for (int i = 0; i < reads.size(); i++) begin
           if (!seen_id.exists(reads[i].id)) begin
@@ -259,7 +263,9 @@ module vmw_axi_mem (
       end
 
       // write responses, in order per ID
-      if (b_cur == null && !chance(b_stall_pct)) begin
+      if (b_cur != null) begin
+        // response still offered
+      end else if (!chance(b_stall_pct)) begin
         automatic bit seen_id[bit [6:0]];
         for (int i = 0; i < b_q.size(); i++) begin
           if (!seen_id.exists(b_q[i].id)) begin
@@ -280,7 +286,9 @@ module vmw_axi_mem (
       if (bvalid && bready) begin
         n_b++;
         if (trace) $display("[%0.3f ns] B id %0d resp %0d", $realtime, bid, bresp);
-        if (model != null && b_cur.wid >= 0) model.write_done(b_cur.wid, b_cur.resp[1]);
+        if (model != null) begin
+          if (b_cur.wid >= 0) model.write_done(b_cur.wid, b_cur.resp[1]);
+        end
         b_cur = null;
       end
     end
@@ -288,8 +296,10 @@ module vmw_axi_mem (
 
   // transactions still open
   function automatic int busy();
-    return reads.size() + aw_q.size() + b_q.size() + w_data_q.size() + (r_cur != null) +
-           (b_cur != null);
+    int n = reads.size() + aw_q.size() + b_q.size() + w_data_q.size();
+    if (r_cur != null) n++;
+    if (b_cur != null) n++;
+    return n;
   endfunction
 
 endmodule
