@@ -29,3 +29,4 @@ all ten runs passing.
 
 - run_size.rst: the size decision (S96, S32).
 - run_route.rst: the first routed layouts (R1, R2, R3).
+- run_verif.rst: coverage and mutants (V1).

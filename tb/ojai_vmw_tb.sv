@@ -9,10 +9,12 @@
 //   +test=misses +contexts=32             all-miss READs to distinct lines, walk rate
 //   +test=range              range check edges, lengths, targets, counters
 //   +test=order              pass-through bits, verdict order, 512 pages ahead
-//   +test=alloc              allocation races, leaf creation, free ring full and empty
+//   +test=alloc              allocation races, leaf creation in every context, cached
+//                            writes, free ring full and empty
 //   +test=config             configuration with traffic, generation wrap
 //   +test=errors             AXI error responses, response back-pressure
-//   +test=reset              each reset in traffic, minimum resets at varied offsets
+//   +test=reset              each reset in traffic, minimum resets at varied offsets,
+//                            a core reset with slow reads, resets in test mode
 //   +test=stress +seed=2     mixed traffic with AXI stalls, jitter and back-pressure
 
 module ojai_vmw_tb;
@@ -203,6 +205,13 @@ module ojai_vmw_tb;
   int unsigned n_hit_window   = 0;
   bit         count_window    = 0;
 
+  // req_ready seen high while a volume write waited behind earlier requests
+  int         ready_vw_seq    = -1;
+  longint     ready_vw_cycle  = -1;
+
+  // verdicts stored since the last core reset, which sets the store position
+  int unsigned n_verdicts     = 0;
+
   // hit latency probe
   longint     probe_edge      = -1;
   int         probe_latency   = -1;
@@ -267,7 +276,10 @@ module ojai_vmw_tb;
         pt_cur.done_cycle = cycle;
         lost = core_assert_at >= 0 && cycle >= core_assert_at &&
                (core_release_at < core_assert_at || pt_cur.start_cycle <= core_release_at + 4);
-        if (!lost) model.vq.push_back('{tag: pt_cur.tag, index: pt_cur.index, zero: pt_cur.zero});
+        if (!lost) begin
+          model.vq.push_back('{tag: pt_cur.tag, index: pt_cur.index, zero: pt_cur.zero});
+          n_verdicts++;
+        end
         n_pt_pages++;
         pt_cur = null;
       end else begin
@@ -325,6 +337,8 @@ module ojai_vmw_tb;
       if (core_age == 4) begin
         core_acted = 1;
         model.core_reset();
+        n_verdicts = 0;
+        ready_vw_seq = -1;
         req_q.delete();
         req_hi.delete();
         req_cur = null;
@@ -368,13 +382,34 @@ module ojai_vmw_tb;
         if (model.open_count() == 0)
           fail($sformatf("rsp_valid with no request in flight: %s", rsp_text(rsp_data)));
         else if (rsp_ready) begin
+          int      rsp_seq = -1;
+          vmw_desc rsp_desc = model.by_tag[rsp_data[7:0]];
+          if (rsp_desc != null) rsp_seq = rsp_desc.seq;
           if (trace_rsp) $display("[%0.3f ns] RSP %s", $realtime, rsp_text(rsp_data));
           if ($isunknown(rsp_data)) fail("unknown bits in rsp_data");
           model.respond(rsp_data);
+          // the block returns every request ahead of a volume write before it
+          // raises req_ready again; the margin covers the response FIFO
+          if (rsp_seq >= 0) begin
+            if (rsp_seq < ready_vw_seq && cycle > ready_vw_cycle + 40)
+              fail($sformatf("req_ready high at cycle %0d while a volume write waited for %s",
+                             ready_vw_cycle, rsp_text(rsp_data)));
+          end
           n_taken++;
           if (count_window) n_hit_window++;
           last_progress = cycle;
         end
+      end
+    end
+
+    // volume writes hold req_ready low while earlier requests are in flight
+    if (rsp_mode != 0) begin
+      ready_vw_seq = -1;
+    end else if (core_acted && !judge_reset && req_ready === 1'b1) begin
+      int blocked = model.vw_blocked_seq();
+      if (blocked >= 0) begin
+        ready_vw_seq = blocked;
+        ready_vw_cycle = cycle;
       end
     end
 
@@ -541,10 +576,11 @@ module ojai_vmw_tb;
     return p;
   endfunction
 
-  function automatic vmw_pt_page queue_page_list(bit [7:0] tag, int first, bit zero[$]);
+  function automatic vmw_pt_page queue_page_list(bit [7:0] tag, int first, bit zero[$],
+                                                 int gap_pct = 0);
     vmw_pt_page p = null;
     foreach (zero[i]) begin
-      p = new_page(tag, first + i, zero[i]);
+      p = new_page(tag, first + i, zero[i], gap_pct);
       pt_q.push_back(p);
     end
     return p;
@@ -1058,7 +1094,23 @@ module ojai_vmw_tb;
     read_wait(8'd5, 3840, 256, t);
     push_extents(16);
 
-    // walks that find no directory or no leaf
+    // walks that find no directory or no leaf, each right after a walk whose
+    // leaf line is mapped in every lane, so that no stale entry may show
+    for (int i = 0; i < 16; i++)
+      model.set_entry(r6, 8'd6, 32'h0000_0060 + i, {34'd0, 28'h0ab_c000 + 28'(i), 2'b01});
+    for (int k = 0; k < 2; k++) begin
+      int tags[$];
+      read_wait(8'd6, 32'h0000_0060 + 4 * k, 1, t);
+      for (int i = 0; i < 32; i++) begin
+        read_pages(8'd6, 32'h0000_0200 + 128 * k + 4 * i + i % 4, 1, r);
+        tags.push_back(r.data[15:8]);
+      end
+      drain();
+      foreach (tags[i]) begin
+        expect_status(tags[i], 0, ST_UNMAPPED, "directory entry not valid after a mapped line");
+        expect_value("payload of a page without a leaf", payload_of(tags[i], 0), 0);
+      end
+    end
     read_wait(8'd6, 32'h0004_0000, 3, t);
     expect_status(t, 0, ST_NODIR, "root entry not valid");
     read_wait(8'd6, 32'h0000_0200, 2, t);
@@ -1202,11 +1254,21 @@ module ojai_vmw_tb;
         fail($sformatf("verdict %0d of 32 descriptors ahead lost", k));
     end
 
-    // 512 pages ahead in two descriptors, mostly zero pages on ZERO entries
+    // 512 pages ahead in two descriptors, zero pages on ZERO entries except the
+    // last page of every 32 in the verdict store, so that a verdict bit written
+    // with its neighbours shows
     get_tag(ta);
     get_tag(tb);
-    void'(queue_pages(ta, 0, 256, 94, 3));
-    last = queue_pages(tb, 0, 256, 94);
+    begin
+      bit za[$];
+      bit zb[$];
+      for (int i = 0; i < 256; i++) begin
+        za.push_back((n_verdicts + i) % 32 != 31);
+        zb.push_back((n_verdicts + 256 + i) % 32 != 31);
+      end
+      void'(queue_page_list(ta, 0, za, 3));
+      last = queue_page_list(tb, 0, zb);
+    end
     pt_wait();
     ra = send(req_page(OP_WRITE, ta, 8'd8, 512, 256), last, 8);
     rb = send(req_page(OP_WRITE, tb, 8'd8, 1024, 256), last, 8);
@@ -1227,8 +1289,16 @@ module ojai_vmw_tb;
   // Test: allocation, leaf creation and the free ring
   // --------------------------------------------------------------------------
 
+  // pages under directory entries that are never linked: each read walks two
+  // levels and is never cached
+  function automatic bit [31:0] busy_lba(int n);
+    return 32'd51200 + 32'(4 * (n % 3000) + n % 4);
+  endfunction
+
   task automatic test_alloc();
     bit [27:0] r9 = new_root();
+    int        cold_line = 0;
+    int        busy_line = 0;
     bit [31:0] a0;
     bit [31:0] a1;
     bit [31:0] v;
@@ -1244,6 +1314,7 @@ module ojai_vmw_tb;
     model.fill_leaf(r9, 8'd9, 0, 0, 0, 0);
     model.fill_leaf(r9, 8'd9, 512, 0, 40, 0);
     model.fill_leaf(r9, 8'd9, 4096, 40, 20, 10);
+    for (int l = 40; l < 44; l++) model.fill_leaf(r9, 8'd9, l * 512, 50, 20, 10);
     void'(model.ensure_dir(r9, 8'd9, 8192));
     volume_write(8'd9, 1'b1, 32'h0001_0000, r9);
 
@@ -1333,6 +1404,106 @@ module ojai_vmw_tb;
       int nz = 0;
       for (int i = 0; i < 256; i++) if (payload_of(ra.data[15:8], i)[1:0] == 2'd1) nz++;
       expect_value("extents for 256 first writes into a missing leaf", a0 - a1, nz + 1);
+    end
+
+    // 32 leaves created at once, one in each directory line, so that every
+    // context creates one
+    begin
+      bit [27:0]  r16 = new_root();
+      vmw_pt_page pages[$];
+      int         tags[$];
+      void'(model.ensure_dir(r16, 8'd16, 0));
+      volume_write(8'd16, 1'b1, 32'h0001_0000, r16);
+      push_extents(64);
+      read_counter(2, a0);
+      for (int k = 0; k < 32; k++) begin
+        int tw;
+        get_tag(tw);
+        tags.push_back(tw);
+        pages.push_back(queue_pages(tw, 0, 1, 0));
+      end
+      pt_wait();
+      foreach (tags[k])
+        void'(send(req_page(OP_WRITE, tags[k], 8'd16, 2048 * k + 3 * k, 1), pages[k]));
+      drain();
+      foreach (tags[k]) expect_status(tags[k], 0, ST_OK, "write into one of 32 missing leaves");
+      read_counter(2, a1);
+      expect_value("extents for 32 writes into missing leaves", a1 - a0, 64);
+      read_wait(8'd16, 2048 * 5 + 15, 1, t);
+      expect_status(t, 0, ST_OK, "read of a page written into a new leaf");
+    end
+
+    // writes that find their line cached allocate without a walk; walks
+    // without a leaf between them fill the context table
+    for (int k = 0; k < 32; k++) read_pages(8'd9, 256 + 4 * k, 1, ra);
+    drain();
+    for (int pass = 0; pass < 2; pass++) begin
+      vmw_pt_page pages[$];
+      int         tags[$];
+      read_counter(1, w0);
+      for (int k = 0; k < 16; k++) begin
+        int tw;
+        get_tag(tw);
+        tags.push_back(tw);
+        pages.push_back(queue_pages(tw, 0, 1, pass == 0 ? 0 : 100));
+      end
+      pt_wait();
+      for (int k = 0; k < 16; k++) begin
+        if (pass == 1) read_pages(8'd9, busy_lba(busy_line++), 1, ra);
+        void'(send(req_page(OP_WRITE, tags[k], 8'd9, 257 + pass + 8 * k, 1), pages[k]));
+        if (pass == 0) read_pages(8'd9, busy_lba(busy_line++), 1, ra);
+      end
+      drain();
+      foreach (tags[k])
+        expect_status(tags[k], 0, pass == 0 ? ST_OK : ST_ZERO, "first write on a cached line");
+      read_counter(1, w1);
+      expect_value("walks for 16 walks and 16 writes on cached lines", w1 - w0, 16);
+    end
+
+    // first writes that end under a burst of fills, with the context table
+    // partly taken, each followed at once by a read of its page
+    for (int k = 0; k < 8; k++) begin
+      vmw_req rw;
+      vmw_req rr;
+      for (int j = 0; j < 7; j++) read_pages(8'd9, 20480 + 4 * cold_line++, 1, ra);
+      write_pages(8'd9, 200 + 4 * k + rnd(4), 1, 0, rw);
+      while (!rw.accepted) @(tick);
+      wait_cycles(100 + 16 * k);
+      for (int j = 0; j < 24; j++) read_pages(8'd9, 20480 + 4 * cold_line++, 1, ra);
+      wait_done(rw);
+      rr = new();
+      rr.data = req_page(OP_READ, model.alloc_tag(), 8'd9, rw.data[55:24], 1);
+      req_hi.push_back(rr);
+      drain();
+    end
+
+    // two first writes into one missing leaf, the second arriving while the
+    // first creates it, with most contexts taken
+    for (int k = 0; k < 3; k++) begin
+      bit [31:0]  leaf_lba = (9 + k) * 512;
+      int         t1;
+      int         t2;
+      vmw_pt_page p1;
+      vmw_pt_page p2;
+      vmw_req     r1;
+      vmw_req     r2;
+      read_counter(2, a0);
+      get_tag(t1);
+      p1 = queue_pages(t1, 0, 1, 0);
+      get_tag(t2);
+      p2 = queue_pages(t2, 0, 1, 0);
+      pt_wait();
+      for (int j = 0; j < 5 + 8 * k; j++) read_pages(8'd9, busy_lba(busy_line++), 1, ra);
+      r1 = send(req_page(OP_WRITE, t1, 8'd9, leaf_lba + 5, 1), p1);
+      while (!r1.accepted) @(tick);
+      wait_cycles(160);
+      read_pages(8'd9, busy_lba(busy_line++), 1, ra);
+      r2 = send(req_page(OP_WRITE, t2, 8'd9, leaf_lba + 77, 1), p2);
+      drain();
+      expect_status(r1.data[15:8], 0, ST_OK, "first write into a missing leaf");
+      expect_status(r2.data[15:8], 0, ST_OK, "second write into a missing leaf");
+      read_counter(2, a1);
+      expect_value("extents for two writes into a missing leaf", a1 - a0, 3);
     end
 
     // zero pages: unmapped becomes ZERO, ZERO stays, non-zero data on ZERO allocates
@@ -1668,6 +1839,65 @@ module ojai_vmw_tb;
     drain();
   endtask
 
+  // A core reset while reads wait in a slow map memory: the port finishes
+  // them before it serves new walks, whose read IDs repeat theirs.
+  task automatic core_reset_slow_memory();
+    bit [27:0]   other = new_root();
+    int unsigned ar0;
+    int          t;
+    vmw_req      r;
+
+    model.fill_leaf(other, 8'd15, 0, 60, 20, 10);
+    volume_write(8'd15, 1'b1, 32'd512, other);
+    drain();
+    ar0 = u_mem.n_ar;
+    u_mem.read_ns = 1500.0;
+    for (int k = 0; k < 8; k++) read_pages(8'd15, 64 * k + rnd(64), 1, r);
+    while (u_mem.n_ar < ar0 + 8) @(tick);
+    u_mem.read_ns = 100.0;
+    core_reset_pulse(64, 0.29);
+    @(tick);
+    get_tag(t);
+    r = send(req_volume_write(t, 8'd14, 1'b1, 32'h0001_0000, rst_root));
+    wait_done(r, 4000);
+    for (int k = 0; k < 12; k++) read_pages(8'd14, 4096 + 64 * k + rnd(64), 1, r);
+    drain();
+    settle_after_core_reset();
+    push_extents(16);
+  endtask
+
+  // Resets with test_mode high act at the ports, past the synchronizers.
+  task automatic test_mode_resets();
+    int     t;
+    vmw_req r;
+
+    // the bypass switched on with walks in flight changes nothing
+    for (int k = 0; k < 8; k++) read_pages(8'd14, rnd(2048), 1 + rnd(4), r);
+    wait_cycles(60);
+    test_mode = 1'b1;
+    drain();
+
+    for (int k = 0; k < 8; k++) read_pages(8'd14, 4096 + rnd(1024), 1, r);
+    wait_cycles(120);
+    core_reset_pulse(64, 0.37);
+    @(tick);
+    get_tag(t);
+    r = send(req_volume_write(t, 8'd14, 1'b1, 32'h0001_0000, rst_root));
+    wait_done(r, 4000);
+    settle_after_core_reset();
+    push_extents(16);
+
+    for (int k = 0; k < 8; k++) read_pages(8'd14, 4096 + rnd(1024), 1, r);
+    wait_cycles(150);
+    noc_reset_pulse(64, 0.19);
+    drain();
+    check_counters();
+    reset_traffic(12);
+    drain();
+    test_mode = 1'b0;
+    wait_cycles(10);
+  endtask
+
   task automatic test_reset();
     rst_root = new_root();
     for (int l = 0; l < 4; l++) model.fill_leaf(rst_root, 8'd14, l * 512, 60, 20, 10);
@@ -1722,6 +1952,10 @@ module ojai_vmw_tb;
       reset_traffic(16);
       drain();
     end
+    check_counters();
+
+    core_reset_slow_memory();
+    test_mode_resets();
     check_counters();
   endtask
 

@@ -378,6 +378,7 @@ package vmw_ref_pkg;
     bit      noc_window;
     bit      noc_seen;
     vmw_page nospace_wait[$];
+    vmw_desc vw_open[$];
     longint  nospace_deadline[$];
 
     // tree registry
@@ -386,7 +387,7 @@ package vmw_ref_pkg;
     bit [29:0] dir_owner[bit [27:0]];
     int        zb[bit [27:0]];
     bit [27:0] next_tree_page;
-    bit [27:0] next_extent;
+    bit [27:0] extent_count;
 
     // AXI writes seen
     int        wr_kind[$];
@@ -407,7 +408,7 @@ package vmw_ref_pkg;
       ring_cap = -1;
       cap_min = 255;
       next_tree_page = 28'h001_0000;
-      next_extent = 28'h040_0000;
+      extent_count = 28'd1;
       for (int i = 0; i < 256; i++) begin
         vol_valid[i] = 0;
         vol_size[i] = 0;
@@ -470,9 +471,14 @@ package vmw_ref_pkg;
       return p;
     endfunction
 
+    // Extents are spread over the page numbers above the tree pages, so that
+    // every bit of an extent takes both values. An odd factor keeps them distinct.
     function bit [27:0] new_extent();
-      bit [27:0] e = next_extent;
-      next_extent += 1;
+      bit [27:0] e;
+      do begin
+        e = extent_count * 28'h0b5_3c9d;
+        extent_count++;
+      end while (e < 28'h100_0000);
       return e;
     endfunction
 
@@ -725,6 +731,7 @@ package vmw_ref_pkg;
         OP_CFG_W: begin
           if (ds.target == 2'd0) begin
             ds.ordered = 1;
+            vw_open.push_back(ds);
             vol_valid[vol] = d[84];
             vol_size[vol] = d[55:24];
             vol_root[vol] = d[83:56];
@@ -785,7 +792,9 @@ package vmw_ref_pkg;
       p.count_lo = 0;
       p.count_hi = 32'hffff_ffff;
       case (n)
-        8'd0, 8'd1: p.count_hi = page_count;
+        // a page restarted after waiting for an owner starts a walk again
+        8'd0: p.count_hi = page_count;
+        8'd1: p.count_hi = 32'hffff_ffff;
         8'd2: begin
           if (q && !ring_uncertain) begin
             p.count_lo = taken_count;
@@ -951,6 +960,12 @@ package vmw_ref_pkg;
       end
       ds.left--;
       if (ds.left == 0) begin
+        foreach (vw_open[i]) begin
+          if (vw_open[i] == ds) begin
+            vw_open.delete(i);
+            break;
+          end
+        end
         open_seq.delete(ds.seq);
         by_tag[ds.tag] = null;
         tag_used[ds.tag] = 0;
@@ -976,6 +991,16 @@ package vmw_ref_pkg;
 
     function int open_count();
       return open_pages.size();
+    endfunction
+
+    // sequence number of the oldest volume write that has requests ahead of
+    // it still open, else -1
+    function int vw_blocked_seq();
+      int first;
+      if (vw_open.size() == 0) return -1;
+      void'(open_seq.first(first));
+      if (first < vw_open[0].seq) return vw_open[0].seq;
+      return -1;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1153,6 +1178,7 @@ package vmw_ref_pkg;
       for (int i = 0; i < ring.size(); i++) if (!taken.exists(ring[i])) ghost_ring[ring[i]] = 1;
       open_pages.delete();
       open_seq.delete();
+      vw_open.delete();
       watch.delete();
       writers_nz.delete();
       writers_z.delete();
