@@ -210,7 +210,7 @@ mutants:
 	$(SIGNOFF_RUN) --only bench,mutants --out $(SIGNOFF_DIR)/ojai_vmw.mutants
 
 ci-bench:
-	$(SIGNOFF_RUN) --only lock,design,bench --out $(SIGNOFF_DIR)/ojai_vmw.ci
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ojai_vmw.ci
 
 # Constraints and taps on the placed design, else on the synthesized netlist
 early:
