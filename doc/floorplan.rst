@@ -17,32 +17,41 @@ The macro row sets the least width, as the following table shows.
 ======================= ========== ============================================
 Part                    Width (um) Content
 ======================= ========== ============================================
-west column             12         input logic beside the volume table's pins
+free ring               16.72      ``u_walk/u_alloc/u_ring``, MY, pins east
+ring channel            8          pins of the free ring and the volume table
 volume table            16.72      ``u_front/u_voltable``, R0, pins west
-cache banks 0 to 3      4 x 86.88  two facing pairs a bank
-east column             12 or more the rest of the core width
+cache banks 0 to 3      4 x 86.88  two facing pairs a bank, 2 um between pairs
+east column             6 or more  the rest of the core width
 ======================= ========== ============================================
 
 A bank pair is a way in MY, an 8 um channel, and a way in R0, so both macros' pins (M4, on
 the west edge of an R0 macro) face the channel. Pairs meet back to back with 2 um between
-them. The row needs 388.2 um. At 2.5:1 the area would give a core narrower than that, so the
-core takes the row's width and its height follows from the area at 62%. For the synthesized
-netlist at 32 contexts (11,889 um2 of cells and 25,301 um2 of macros) the core is
-388.26 x 154.98 um, 2.51:1, and 70 um of it lie below the macro row.
+them. The free ring and the volume table form one more such pair at the west end. The row
+needs 394.96 um. At 2.5:1 the area would give a core narrower than that, so the core takes
+the row's width and its height follows from the area at 62%. For the synthesized netlist at
+32 contexts (11,952 um2 of cells and 25,301 um2 of macros) the core is 395.01 x 152.28 um,
+2.59:1, and about 69 um of it lie below the macro row. With the 1.08 um margin the die is
+397.17 x 154.44 um, 61,339 um2.
+
+The first layouts (runs R1 to R3 in runs/run_route.rst) had the free ring under the row, in
+the south band. Its 42 um height then split the logic below the row: the east-west wires of
+the pass-through, the response and the AXI side all crossed in the 28 um below the ring, and
+global routing overflowed there (GRT-0232 in R3). In the row, the ring leaves the south band
+whole; the pocket under it, 16.72 x 40 um at the west edge, holds logic.
 
 2 Macros
 ========
 
-The 17 large macros (fakeram_256x128) stand in one row whose north edge is that of the core,
-with the origin on the M4 pitch (0.048 um) so that the pins lie on tracks. The two context
-memories (``u_walk/u_ctxmem0`` and ``u_ctxmem1``, fakeram7_128x64) and the free ring
-(``u_walk/u_alloc/u_ring``, fakeram_256x64) stand 2 um below the row, each under the R0 way of
-a pair (bank 1 way 3, bank 2 way 1, bank 2 way 3). Abutting the row, they left the router a
-spacing fault on M4 where the pin wires of the macro above leave its south-west corner. They
-are turned MY, so their pins face east into the open area under the next pair, and none blocks
-a channel. A halo of 1 um keeps rows off every macro, and soft placement blockages of
-8 x 12 um over each channel's south end keep global placement from crowding the wires that
-leave the channel.
+The 17 large macros (fakeram_256x128) and the free ring stand in one row whose north edge is
+that of the core, with each origin on the M4 pitch (0.048 um) so that the pins lie on tracks.
+The two context memories (``u_walk/u_ctxmem0`` and ``u_ctxmem1``, fakeram7_128x64) stand 2 um
+below the row, under the R0 ways of bank 1 way 3 and bank 2 way 1. Abutting the row, they left
+the router a spacing fault on M4 where the pin wires of the macro above leave its south-west
+corner. They are turned MY, so their pins face east into the open area under the next pair,
+and neither blocks a channel; at 21.6 um tall, they leave most of the south band's height to
+the wires below them. A halo of 1 um keeps rows off every macro, and soft placement
+blockages of 8 x 12 um over each channel's south end keep global placement from crowding the
+wires that leave the channel.
 
 The scripts find each macro by its instance path and check its master, and stop on any macro
 that the plan does not name.
@@ -55,7 +64,7 @@ Ports are placed by edge, as the following table shows.
 ====== ============================== ============== ===================================
 Edge   Ports                          Layers         Position
 ====== ============================== ============== ===================================
-west   ``req_*``                      M4, M6         beside the macro row
+west   ``req_*``                      M4, M6         beside the row, below the free ring
 west   ``pt_in_*``                    M4, M6         below the macro row
 east   ``rsp_*``                      M4, M6         beside the macro row
 east   ``pt_out_*``                   M4, M6         below the macro row

@@ -50,9 +50,9 @@ set core_utilization  0.62
 set core_aspect       2.5
 set core_margin       1.08
 
-# Macro row along the north edge
-set west_column       12.0
-set east_column_min   12.0
+# Macro row along the north edge. The free ring stands at its west end,
+# facing the volume table across a channel.
+set east_column_min   6.0
 set channel_width     8.0
 set pair_gap          2.0
 set macro_halo        1.0

@@ -37,9 +37,11 @@ set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_h    [expr {sqrt($core_area / $core_aspect)}]
 set core_w    [expr {$core_area / $core_h}]
 
-# Macro row width: west column, volume table, eight facing pairs, east column
+# Macro row width: free ring and volume table as a facing pair, eight
+# facing pairs of cache ways, east column
 set big_w     [expr {double([[[ord::get_db] findMaster fakeram_256x128] getWidth]) / $dbu}]
-set row_need  [expr {$west_column + 17 * $big_w + 8 * $channel_width + 8 * $pair_gap + $east_column_min}]
+set ring_w    [expr {double([[[ord::get_db] findMaster fakeram_256x64] getWidth]) / $dbu}]
+set row_need  [expr {$ring_w + 17 * $big_w + 9 * $channel_width + 8 * $pair_gap + $east_column_min}]
 
 # The row sets the width where the area alone gives less; the height then
 # comes from the area, so the utilization stays as planned.

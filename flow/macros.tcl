@@ -50,9 +50,12 @@ foreach name [dict keys $macro_insts] {
 # Row along the north edge
 # ----------------------------------------------------------------------------
 
-# The volume table sits at the west end, pins facing the west column. Each
-# cache bank follows as two pairs, MY then R0, whose pins face the channel
-# between them. Pairs meet back to back.
+# The free ring (MY) and the volume table (R0) form the first facing pair at
+# the west end, their pins on the channel between them. Each cache bank
+# follows as two pairs, MY then R0, whose pins face the channel between
+# them. Pairs meet back to back. A macro in the middle of the logic below
+# the row would split it: with the ring there, the east-west wires below it
+# overflowed global routing.
 set core      [$block getCoreArea]
 set core_x0   [expr {double([$core xMin]) / $dbu}]
 set core_x1   [expr {double([$core xMax]) / $dbu}]
@@ -60,13 +63,12 @@ set core_y0   [expr {double([$core yMin]) / $dbu}]
 set core_y1   [expr {double([$core yMax]) / $dbu}]
 
 set volume    [find_macro u_front/u_voltable/u_macro fakeram_256x128]
-lassign [macro_size $volume] big_w big_h
-# Pins on M4 tracks: the macro's origin on a multiple of the M4 pitch
+set ring      [find_macro u_walk/u_alloc/u_ring/u_macro fakeram_256x64]
+# Pins on M4 tracks: each macro's origin on a multiple of the M4 pitch
 set m4_pitch  0.048
-set row_y     [expr {$m4_pitch * floor(($core_y1 - $big_h) / $m4_pitch)}]
-set x         [expr {$core_x0 + $west_column}]
+set x         $core_x0
 
-set row_macros [list [list $volume R0]]
+set row_macros [list [list $ring MY] [list $volume R0]]
 foreach bank {0 1 2 3} {
   foreach {west_way east_way} {0 1 2 3} {
     lappend row_macros [list [find_macro u_cache/u_bank${bank}_way${west_way}/u_macro fakeram_256x128] MY]
@@ -75,31 +77,35 @@ foreach bank {0 1 2 3} {
 }
 
 set channels {}
+set row_y    $core_y1
 foreach entry $row_macros {
   lassign $entry inst orient
-  place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation $orient
+  lassign [macro_size $inst] width height
+  set y [expr {$m4_pitch * floor(($core_y1 - $height) / $m4_pitch)}]
+  set row_y [expr {min($row_y, $y)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   if {$orient eq "MY"} {
-    lappend channels [expr {$x + $big_w}]
-    set x [expr {$x + $big_w + $channel_width}]
+    lappend channels [list [expr {$x + $width}] $y]
+    set x [expr {$x + $width + $channel_width}]
   } else {
-    set x [expr {$x + $big_w + $pair_gap}]
+    set x [expr {$x + $width + $pair_gap}]
   }
 }
 set row_east [expr {$x - $pair_gap}]
 puts [format "macro row: y %.3f, east column %.2f um" $row_y [expr {$core_x1 - $row_east}]]
 
 # ----------------------------------------------------------------------------
-# Walk engine macros under the row
+# Context memories under the row
 # ----------------------------------------------------------------------------
 
 # Each sits under the east macro of a pair, clear of the channel to its
 # west, with its pins facing east into the open area under the next pair.
 # A gap below the row keeps the pin wires of the macro above, which leave
-# at its south-west corner, off the lower macro's obstruction.
+# at its south-west corner, off the lower macro's obstruction. They are
+# 21.6 um tall, so the logic passes below them.
 set lower_macros {
   u_walk/u_ctxmem0/u_macro       fakeram7_128x64 u_cache/u_bank1_way3/u_macro
   u_walk/u_ctxmem1/u_macro       fakeram7_128x64 u_cache/u_bank2_way1/u_macro
-  u_walk/u_alloc/u_ring/u_macro  fakeram_256x64  u_cache/u_bank2_way3/u_macro
 }
 foreach {name master above} $lower_macros {
   set inst [find_macro $name $master]
@@ -121,11 +127,12 @@ dict for {name inst} $macro_insts {
 
 # Soft blockages keep global placement out of the south end of each channel
 # and the area just below it, where the channel's wires leave for the logic.
-foreach channel_x $channels {
+foreach channel $channels {
+  lassign $channel channel_x channel_y
   set blockage [odb::dbBlockage_create $block \
     [expr {round($channel_x * $dbu)}] \
-    [expr {round(($row_y - $mouth_depth) * $dbu)}] \
+    [expr {round(($channel_y - $mouth_depth) * $dbu)}] \
     [expr {round(($channel_x + $channel_width) * $dbu)}] \
-    [expr {round(($row_y + $mouth_depth) * $dbu)}]]
+    [expr {round(($channel_y + $mouth_depth) * $dbu)}]]
   $blockage setSoft
 }

@@ -90,8 +90,8 @@ foreach name $north_order {
 # West, east and south
 # ----------------------------------------------------------------------------
 
-# Requests and responses face the macro row's west and east columns; the
-# pass-through bus takes the lower part of both edges.
+# Requests and responses enter beside the macro row's west and east ends;
+# the pass-through bus takes the lower part of both edges.
 # The macro row's south edge: the lowest of the macros that reach the north
 # edge of the core
 set core_top    [[$block getCoreArea] yMax]
@@ -103,8 +103,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The free ring stands in the row's west corner; requests enter below it.
+set core_x0     [[$block getCoreArea] xMin]
+set west_top    [expr {double([$die yMax]) / $dbu}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMin] < $core_x0 + $dbu} {
+    set west_top [expr {min($west_top, double([$box yMin]) / $dbu)}]
+  }
+}
 set_io_pin_constraint -pin_names [matching [dict get $ports west] req_*] \
-  -region [format "left:%.3f-%.3f" $macro_row_y $die_h]
+  -region [format "left:%.3f-%.3f" $macro_row_y $west_top]
 set_io_pin_constraint -pin_names [matching [dict get $ports west] pt_in_*] \
   -region [format "left:0-%.3f" $macro_row_y]
 set_io_pin_constraint -pin_names [matching [dict get $ports east] rsp_*] \

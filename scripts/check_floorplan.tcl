@@ -141,7 +141,7 @@ dict for {name orient} $expected {
   if {[$inst getOrient] ne $orient} {
     lappend bad "$name [$inst getOrient], not $orient"
   }
-  if {[string match u_walk* $name]} continue
+  if {[string match u_walk/u_ctxmem* $name]} continue
   set box [$inst getBBox]
   if {[microns [expr {[$core yMax] - [$box yMax]}]] > 0.5} {
     lappend bad "$name not flush with the north edge"
