@@ -3,13 +3,20 @@
 # ============================================================================
 
 # Clocks
-set core_period 925.9
+# Revision B0 raises clk_core to 1.12 GHz: its ECO and sign-off set
+# CORE_PERIOD to 892.9.
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 925.9
+}
 set noc_period  800.0
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_noc  -period $noc_period  [get_ports clk_noc]
 
-set_clock_uncertainty -setup 27.8 [get_clocks clk_core]
+# Setup uncertainty: 3% of the period, rounded up to 0.1 ps
+set_clock_uncertainty -setup [expr {ceil(0.3 * $core_period) / 10.0}] [get_clocks clk_core]
 set_clock_uncertainty -setup 24.0 [get_clocks clk_noc]
 set_clock_uncertainty -hold  8.0 [all_clocks]
 

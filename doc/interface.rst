@@ -249,8 +249,11 @@ two first writes of one line         one extent each, written one after the othe
 two first writes into a missing leaf one leaf is created, with one extent for it
 write meeting a walk on its line     the write waits until the walk's cache fill is done, then
                                      reads the leaf entry again and decides
-configuration write, traffic         the packet waits until every earlier request has returned,
+volume write, traffic                the packet waits until every earlier request has returned,
                                      with ``req_ready`` low, then takes effect
+free-ring push, traffic              the push takes effect at once, without waiting; an earlier
+                                     write still in flight may take the pushed extent or may
+                                     already have found the ring empty (the order is free)
 generation wrap                      the 16th volume write to a volume waits as above, then clears
                                      the map cache (256 cycles)
 write data ahead of descriptors      up to 512 pages and 32 descriptors (section 4.4)
