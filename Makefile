@@ -18,7 +18,8 @@ FLOW_BASE := flow/config.tcl $(SDC_FILES) $(FLOW_SDC_FILE)
 export FLOW_SDC := $(FLOW_SDC_FILE)
 export THREADS
 
-.PHONY: all synth floorplan place cts groute route final views check-floorplan check-cases clean FORCE
+.PHONY: all synth floorplan place cts groute route eco final views check-floorplan check-cases clean FORCE
+.PHONY: b0 layout-check
 .PHONY: lint xcheck formal unit bench mutants ci-bench early eqcheck scan-sim clock-report picture signoff ci
 all: place
 
@@ -72,7 +73,8 @@ $(eval $(call layout_stage,place,place,$(BUILD)/floorplan/floorplan.odb,flow/sca
 $(eval $(call layout_stage,cts,cts,$(BUILD)/place/place.odb,))
 $(eval $(call layout_stage,groute,groute,$(BUILD)/cts/cts.odb,))
 $(eval $(call layout_stage,route,route,$(BUILD)/groute/groute.odb,))
-$(eval $(call layout_stage,final,final,$(BUILD)/route/route.odb,))
+$(eval $(call layout_stage,eco,eco,$(BUILD)/route/route.odb,))
+$(eval $(call layout_stage,final,final,$(BUILD)/eco/eco.odb,))
 
 # ----------------------------------------------------------------------------
 # GDS and picture
@@ -95,14 +97,56 @@ final: $(FINAL_GDS) $(FINAL_PNG)
 picture: $(FINAL_PNG)
 
 # The memory macros have no layout in the kit and stay black boxes.
-$(FINAL_GDS): $(FINAL_DB) scripts/gds_merge.py
-	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(FINAL_DEF) --top ojai_vmw \
+define gds_merge
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(1) --top ojai_vmw \
 	  --tech $(KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
-	  --black-box 'fakeram.*' -o $@.new > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
-	mv $@.new $@
+	  --black-box 'fakeram.*' -o $$@.new > $$(@D)/gds.log 2>&1 || { cat $$(@D)/gds.log; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(FINAL_GDS): $(FINAL_DB) scripts/gds_merge.py
+	$(call gds_merge,$(FINAL_DEF))
 
 $(FINAL_PNG): $(FINAL_DB) scripts/picture.tcl
 	$(PICTURE_RUN) $(FINAL_DEF) $@ $(@D)/picture.log
+
+# ----------------------------------------------------------------------------
+# Revision B0
+# ----------------------------------------------------------------------------
+
+# clk_core rises to 1.12 GHz by repair rounds on A0's routed layout, which
+# stays as it is.
+B0_PERIOD := 892.9
+B0_DIR    := $(BUILD)/b0
+B0_DB     := $(B0_DIR)/final/final.odb
+B0_DEF    := $(B0_DIR)/final/ojai_vmw.def
+B0_GDS    := $(B0_DIR)/final/ojai_vmw.gds
+B0_PNG    := $(B0_DIR)/final/ojai_vmw.png
+
+b0: $(B0_GDS) $(B0_PNG) $(B0_DIR)/design.json
+
+# The design description for B0's sign-off, at B0's period
+$(B0_DIR)/design.json: design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  [c.update(period_ns=$(B0_PERIOD) / 1000, target_ns=$(B0_PERIOD) / 1000) for c in d["clocks"] if c["port"] == "clk_core"]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
+
+$(eval $(call inputs_hash,b0/eco,$(BUILD)/eco/eco.odb flow/eco.tcl $(FLOW_BASE),CORE_PERIOD=$(B0_PERIOD)))
+$(B0_DIR)/eco/eco.odb: $(B0_DIR)/eco/inputs.sha256
+	CORE_PERIOD=$(B0_PERIOD) STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/eco/eco.odb SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	$(PNR_RUN) --log $(@D)/eco.log flow/eco.tcl > /dev/null 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+
+$(eval $(call inputs_hash,b0/final,$(B0_DIR)/eco/eco.odb flow/final.tcl $(FLOW_BASE),CORE_PERIOD=$(B0_PERIOD)))
+$(B0_DB): $(B0_DIR)/final/inputs.sha256
+	CORE_PERIOD=$(B0_PERIOD) STAGE_DIR=$(@D) STAGE_INPUT=$(B0_DIR)/eco/eco.odb SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	$(PNR_RUN) --log $(@D)/final.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(@D)/final.log; exit 1; }
+
+$(B0_GDS): $(B0_DB) scripts/gds_merge.py
+	$(call gds_merge,$(B0_DEF))
+
+$(B0_PNG): $(B0_DB) scripts/picture.tcl
+	$(PICTURE_RUN) $(B0_DEF) $@ $(@D)/picture.log
 
 # ----------------------------------------------------------------------------
 # Checks and views
@@ -176,20 +220,26 @@ unit:
 	@mkdir -p $(BUILD)/unit_lookup
 	cd $(BUILD)/unit_lookup && $(CURDIR)/tests/unit/run_lookup.sh
 
+# Router violations and slack of the repaired layout, against the pending
+# list; each bad case under tests/cases must fail it.
+layout-check: $(BUILD)/eco/eco.odb
+	python3 scripts/layout_check.py --route-log $(BUILD)/route/route.log --eco-log $(BUILD)/eco/eco.log
+	sh scripts/check_layout_cases.sh
+
 # The last netlist that the flow has written, against the RTL
 eqcheck:
 	BUILD=$(BUILD) CONTEXTS=$(CONTEXTS) RTL_FILES="$(RTL_FILES)" $(EQUIV_RUN)
 
 # The newest netlist with stitched scan chains
 scan-sim:
-	@netlist=$$($(call first_file,$(FINAL_DIR)/ojai_vmw.v $(BUILD)/route/route.v $(BUILD)/groute/groute.v $(BUILD)/cts/cts.v $(BUILD)/place/place.v)); \
+	@netlist=$$($(call first_file,$(FINAL_DIR)/ojai_vmw.v $(BUILD)/eco/eco.v $(BUILD)/route/route.v $(BUILD)/groute/groute.v $(BUILD)/cts/cts.v $(BUILD)/place/place.v)); \
 	if [ -z "$$netlist" ]; then echo "scan-sim: no stitched netlist in $(BUILD)"; exit 1; fi; \
 	echo "SCAN_DIR=$(BUILD)/scan_sim scripts/scan_sim.sh $$netlist"; \
 	SCAN_DIR=$(BUILD)/scan_sim scripts/scan_sim.sh $$netlist
 
-# The routed layout, else the one after the clock tree
+# The repaired or routed layout, else the one after the clock tree
 clock-report:
-	@db=$$($(call first_file,$(BUILD)/route/route.odb $(BUILD)/cts/cts.odb)); \
+	@db=$$($(call first_file,$(BUILD)/eco/eco.odb $(BUILD)/route/route.odb $(BUILD)/cts/cts.odb)); \
 	if [ -z "$$db" ]; then echo "clock-report: no layout with a clock tree in $(BUILD)"; exit 1; fi; \
 	echo "CLOCK_OUT=$(BUILD)/clock_report scripts/clock_report.sh $$db"; \
 	CLOCK_OUT=$(BUILD)/clock_report scripts/clock_report.sh $$db
@@ -200,6 +250,7 @@ clock-report:
 
 # Every run empties its output folder, so each partial run has its own.
 SIGNOFF_CONFIG := signoff/ojai_vmw.toml
+SIGNOFF_B0_CONFIG := signoff/ojai_vmw_b0.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
 SIGNOFF_RUN     = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 
@@ -224,9 +275,10 @@ early:
 signoff:
 	@if [ "$(BUILD)" != build ]; then echo "signoff: $(SIGNOFF_CONFIG) reads build/, so BUILD must be build"; exit 1; fi
 	$(MAKE) clean
-	$(MAKE) final
+	$(MAKE) final b0
 	@failed=""; \
 	$(SIGNOFF_RUN) || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(SIGNOFF_B0_CONFIG) -j $(THREADS) || failed="$$failed signoff-b0"; \
 	for check in xcheck scan-sim clock-report formal; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -237,16 +289,17 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Each step with the steps it needs; the layout stages after placement
-# join later.
+# Each step with the step it needs
 CI_STEPS := lint xcheck formal unit ci-bench synth floorplan:synth place:floorplan \
-            check-floorplan:floorplan check-cases:floorplan early:place eqcheck:place
+            check-floorplan:floorplan check-cases:floorplan early:place cts:place groute:cts \
+            route:groute eco:route layout-check:eco eqcheck:eco
 
 ci:
 	@mkdir -p $(BUILD)
 	scripts/ci.sh $(BUILD)/ci.txt $(CI_STEPS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/final
+	rm -rf $(B0_DIR)
 	rm -rf $(BUILD)/views $(BUILD)/equiv $(BUILD)/lint $(BUILD)/xcheck $(BUILD)/formal $(BUILD)/scan_sim
 	rm -rf $(BUILD)/clock_report $(BUILD)/unit_axi $(BUILD)/unit_walk $(BUILD)/unit_lookup

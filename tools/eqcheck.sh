@@ -15,7 +15,7 @@ rtl=${RTL_FILES:-$(python3 -c "import json; print(' '.join(json.load(open('desig
 # Netlist: the argument, else that of the last stage reached
 netlist=${1:-}
 if [ -z "$netlist" ]; then
-  for candidate in final/$top.v route/route.v groute/groute.v cts/cts.v place/place.v synth/$top.v; do
+  for candidate in final/$top.v eco/eco.v route/route.v groute/groute.v cts/cts.v place/place.v synth/$top.v; do
     if [ -f "$build/$candidate" ]; then
       netlist=$build/$candidate
       break
