@@ -18,6 +18,10 @@ set_clock_uncertainty -hold  8.0   [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 # Shift mode: resets come straight from the ports, past the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# Shift mode: the tester holds both resets inactive while it shifts. Through
+# the bypass a reset port reaches every register, which a crossing bound of
+# 0.8 ns would otherwise time.
+set_case_analysis 1 [get_ports {rst_core_n rst_noc_n}]
 
 # Port budgets: half of the shift period on every port
 foreach interface {req rsp pt_in pt_out axi control} {

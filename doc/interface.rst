@@ -103,7 +103,7 @@ Bits             Field          Use
 24:21            generation     volume generation (volume read), else 0
 25               valid          volume valid (volume read), else 0
 63:26            reserved       0
-127:64           payload        page entry (READ, WRITE); size in [95:64] and root in [123:96] (volume read); count (status read); else 0
+127:64           payload        page entry for OK, UNMAPPED and ZERO (READ, WRITE); size in [95:64] and root in [123:96] (volume read); count (status read); else 0
 ================ ============== ==================================================
 
 3.3 Status

@@ -330,7 +330,8 @@ Every flop becomes a scan flop after the floorplan. Sixteen chains are
 stitched by location after a first placement: chains 0 to 14 hold the
 ``clk_core`` flops and chain 15 the ``clk_noc`` flops. ``test_mode`` passes
 the port resets around their synchronizers, and ``scan_en`` opens every clock
-gate.
+gate. Both resets must be held inactive while the chains shift, and the
+shift mode's constraints assume so.
 
 10 Rules that the reviews added
 ===============================

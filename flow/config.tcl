@@ -108,6 +108,7 @@ set scan_inverter     INVx1_ASAP7_75t_R
 
 set place_density     0.62
 set place_pad         1
+set port_buffer       BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Clock tree

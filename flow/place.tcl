@@ -19,6 +19,31 @@ source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port but the clocks meets one buffer beside its pin. buffer_ports
+# leaves out ports under case analysis and those that scan stitching
+# rewired, so the ports are taken one by one.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getName] in {clk_core clk_noc}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  set box [$bterm getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+puts "port buffers: $port_buffers"
+
+# ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 

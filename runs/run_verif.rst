@@ -1,18 +1,26 @@
 ==================================
-Coverage and mutants (run V1)
+Coverage and mutants (runs V1, V2)
 ==================================
 
-``signoff run signoff/ojai_vmw.toml --only bench,coverage,mutants`` on the
-bench of this commit and the RTL of commit 3c0ced6.
+Run V1 was ``signoff run signoff/ojai_vmw.toml --only bench,coverage,mutants``
+on the RTL of commit 3c0ced6. Run V2 was ``signoff run signoff/ojai_vmw.toml
+--only bench,mutants`` on the same RTL, with the restart check below added to
+the bench. The draw depends on the RTL alone, and both runs drew the same 30
+and 20 mutants.
 
-============================ ============ ==========
-Figure                       Before       After
-============================ ============ ==========
-mutants caught, all          19 of 30     25 of 30
-mutants caught, control      14 of 20     19 of 20
-line coverage                not measured 98.5%
-branch coverage              not measured 98.4%
-============================ ============ ==========
+The figures of both runs are listed below.
+
+============================ ============ ========== ==========
+Figure                       V1, before   V1, after  V2
+============================ ============ ========== ==========
+mutants caught, all          19 of 30     25 of 30   26 of 30
+mutants caught, control      14 of 20     19 of 20   19 of 20
+line coverage                not measured 98.5%      not run
+branch coverage              not measured 98.4%      not run
+============================ ============ ========== ==========
+
+Run V1
+======
 
 The coverage build failed the workload run with a hit latency of 376 cycles.
 The cause was in Verilator's coverage build, which evaluated conditions of the
@@ -28,23 +36,108 @@ leaf creation, 32 leaves created at once, ``req_ready`` low while a volume
 write waits, a verdict pattern across the 512-page store, and reads whose
 directory entry is invalid.
 
-The five survivors over all modules, each judged by reading the RTL, not by a
-proof:
+Run V2: restart beside held walks
+=================================
 
-================================ ===============================================================
+Survivor 29 of V1 inverts LBA bit 22 of the allocation key in the compare that
+forms ``al_lose`` (rtl/vmw_match.sv line 613). ``al_lose`` makes a context in
+RESTART give way to the miss of the same cycle on its directory line. With the
+mutant a restart passes every real meeting of this kind and gives way to a miss
+whose directory line differs from its own in bit 22 only. A missed meeting
+costs at most one extra walk, because the allocation search still keeps a
+second owner from allocating, and no run knows the walk counter exactly in a
+race. A false meeting makes the restart wait in RESTART_WAIT for the context
+that the miss took.
+
+The alloc run now sends two first writes of one page, so the second attaches
+to the first and restarts when the first is released. A READ of 256 pages on
+the directory line that differs in bit 22 is presented when the slave gives the
+write response of the first write. Its misses then fill the miss register in
+every cycle around the restart's search. The slave model holds the root read of
+that line (``held`` in tb/vmw_axi_mem.sv) until the second write has returned,
+and the check fails if that takes more than 3,000 cycles. Section 4.3 of the
+specification lets a restart wait only for owners of its line, directory nodes
+of its directory line and a miss of the same cycle on its directory line. The
+second write must therefore return while the other line is held.
+
+The alloc run was measured on the RTL and on mutant 29, built from the mutated
+netlist of the sign-off run.
+
+====================== =========== ===========
+Bench                  RTL         mutant 29
+====================== =========== ===========
+V1                     BENCH PASS  BENCH PASS
+V2                     BENCH PASS  BENCH FAIL
+====================== =========== ===========
+
+The mutant fails with::
+
+    [73261.416 ns] CHECK FAILED: restarted write waited for the held walks of another directory line
+
+On the RTL the restart's search came 14 cycles after the first miss of the
+stream, and 6 cycles after the last of the two gaps that the cache update of
+the first write leaves in the stream. To measure the margin, the READ was delayed by a further 0 to 18 cycles
+in a copy of the bench. The mutant failed for delays of 0 to 14 cycles and
+passed at 15 and 18. The RTL passed at every delay.
+
+Survivors
+=========
+
+The four survivors over all modules are listed below. Each was judged by
+reading the RTL, not by a proof.
+
+================================ ==================================================
 Mutant                           Why no output changes
-================================ ===============================================================
-owner hold ignored (match 278)   the latest stale lookup reaches the miss search before the owner
-                                 could be released even with no hold
-inverted clock, AW FIFO entry 3  the word is written half a cycle early with the same data, and
-                                 is read only after the pointer crosses two synchronizer stages
-R FIFO pointer sync reset value  the wrong bit exists only in reset and one cycle after, while
-                                 nothing is written or read
-flush branch, entry load         a flushed context answers MEMORY_ERROR with payload 0
-allocation-port LBA bit 22       a missed conflict still lets only one write allocate; a false one
-                                 only delays a restart
-================================ ===============================================================
+================================ ==================================================
+owner hold ignored (match 278)   a stale miss still reaches the search before the
+                                 owner is released; only miss latency moves
+inverted clock, AW FIFO entry 3  the word is written half a cycle early with the
+                                 same data and read only after its pointer crosses
+R FIFO pointer sync reset value  ``rq_full`` can differ for one cycle, while
+                                 ``noc_up`` is low and masks it
+flush branch, entry load         the flushed context answers MEMORY_ERROR, whose
+                                 payload is forced to 0
+================================ ==================================================
 
-Open: the interface says a configuration write waits with ``req_ready`` low;
-the RTL does so for volume writes, not for free-ring pushes, and the new check
+Owner hold ignored. A cache write takes the edge that ends the cycle in which
+the cache is in ST_WRITE (cycle X). ``fill_claim`` is high in the READ and
+WRITE cycles, so the last lookup that reads the old line drives ``lk1_valid``
+in the GAP cycle X-1 and is in the miss register in cycle X+2. The owner sees
+``cq_done_valid`` in X+2 and is in DONE from X+3. With no hold it can be picked
+in X+3 at the earliest, so ``own_q`` falls at X+4 and ``cp_valid`` releases its
+waiters in X+4. The stale miss therefore still matches the owner and goes to
+RESTART_WAIT, as it does with the hold. What changes is that the owner's
+response and the restart of its waiters come up to three cycles earlier. The
+interface fixes the latency of hits only.
+
+Inverted clock on AW FIFO entry 3. ``word_q`` of entry 3 loads at the falling
+edge of ``clk_core`` in the cycle in which ``load`` is high. It takes
+``wdata`` from core registers that hold through the cycle, so it gets the same
+word half a cycle early. ``wgray`` steps at the next rising edge, and the noc
+side reads entry 3 only after ``wgray`` has passed ``u_sync_wgray``. The write
+side writes entry 3 again only after the synchronized ``rgray`` shows it read.
+
+R FIFO pointer sync reset value. ``u_rq.u_sync_rgray.sync_q`` resets to 0001
+instead of 0000. It differs while ``rst_noc`` is asserted and until the first
+edge after, where ``sync_meta`` (reset to 0) replaces it. Only the value of
+``rq_full`` loaded at that edge can differ. ``noc_up`` is low then, because it
+rises only after ``noc_settle`` has counted to 3, so ``axi_rready`` (``~rst_noc
+& (~noc_up | ~rq_full)``) is 1 and ``rq_push`` is 0 with either value.
+
+Flush branch, entry load. The mutant sets ``ent_ld_leaf`` in the flush branch.
+A context whose work gate is open in the flush cycle (its R beat or B response
+arrives then) then keeps ``{ext_page, 2'b00}`` in ``entry_q`` in place of its
+old entry. The flush puts the context in DONE with ST_MEMORY_ERROR, and from
+DONE the entry is read only by the completion. vmw_walk forms the payload as
+``cp_status <= ST_ZERO ? cp_entry : 0``, so the response carries payload 0 with
+either entry. The next miss that takes the context loads ``entry_q`` again. No
+AXI write and no cache update selects a flushed context: the flush clears
+``aw_a_valid`` and ``aw_stage``, and a context in UPDATE_ISSUE or UPDATE_WAIT is
+not flushed.
+
+The one survivor of the control draw (110, a constant in the ROOT branch of
+``entry_d``) was not studied.
+
+Open: the interface says a configuration write waits with ``req_ready`` low.
+The RTL does so for volume writes but not for free-ring pushes, and the check
 covers volume writes only.

@@ -53,3 +53,19 @@ names  = ["req_data[4]", "req_data[5]", "req_data[6]", "req_data[7]", "req_data[
           "req_data[121]", "req_data[122]", "req_data[123]", "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]",
           "axi_rresp[0]", "axi_bresp[0]"]
 reason = "reserved descriptor bits; the low AXI response bit only separates OKAY from EXOKAY"
+
+# Registers whose next state synthesis simplified with values that hold from
+# reset on (constant bits, equal copies, counts bounded by their FIFO), so
+# that a comparison from any matching state finds them different. eqcheck
+# proves the final netlist equal to the RTL from reset (make eqcheck).
+[[retimed]]
+registers = ["u_axi.axi_araddr*", "u_axi.axi_arid*", "u_axi.axi_awaddr*", "u_axi.axi_awid*", "u_axi.axi_wdata*",
+             "u_axi.u_arq.g_entry*.word_q*", "u_axi.u_awq.g_entry*.word_q*", "u_cache.par_bad_q*", "u_front.sq_status*",
+             "u_rsp.cpl_data*", "u_rsp.g_entry*.stored*", "u_rsp.hit_data*", "u_rsp.out_data*", "u_walk.cpl_word*",
+             "u_walk.u_alloc.aw_addr*", "u_walk.u_alloc.aw_entry*", "u_walk.u_alloc.aw_id*", "u_walk.u_alloc.fr_count*",
+             "u_walk.u_alloc.fr_full*", "u_walk.u_alloc.head_valid*", "u_walk.u_match.al_lba_copy*", "u_walk.u_match.ar_addr*",
+             "u_walk.u_match.ar_ctx*", "u_walk.u_match.cnt_alloc*", "u_walk.u_match.cnt_walk*", "u_walk.u_match.dirnode_q*",
+             "u_walk.u_match.g_ctx*.entry_r*", "u_walk.u_match.g_ctx*.node_r*", "u_walk.u_match.gu_valid*", "u_walk.u_match.hold_q*",
+             "u_walk.u_match.level_q*", "u_walk.u_match.own_q*", "u_walk.u_match.state_q*", "u_walk.u_match.status_q*",
+             "u_walk.u_match.up_b_idx*", "u_walk.u_match.waitfor_q*", "u_walk.u_match.walk_pend*", "u_walk.u_match.wkind_q*"]
+reason = "synthesis simplified these registers' inputs with invariants from reset; eqcheck proves the final netlist equal to the RTL"

@@ -10,7 +10,7 @@
 //   +test=range              range check edges, lengths, targets, counters
 //   +test=order              pass-through bits, verdict order, 512 pages ahead
 //   +test=alloc              allocation races, leaf creation in every context, cached
-//                            writes, free ring full and empty
+//                            writes, a restart beside held walks, free ring full and empty
 //   +test=config             configuration with traffic, generation wrap
 //   +test=errors             AXI error responses, response back-pressure
 //   +test=reset              each reset in traffic, minimum resets at varied offsets,
@@ -1531,6 +1531,57 @@ module ojai_vmw_tb;
     end
     drain();
     check_counters();
+
+    // A restart that meets misses of another directory line goes on at once.
+    // The two lines differ only in LBA bit 22, and the slave holds the root
+    // reads of the other line until the restarted write has returned.
+    begin
+      bit [27:0]  r17 = new_root();
+      bit [31:0]  page = 32'h0000_1a05;
+      bit [31:0]  other = {page[31:11] ^ 21'h000800, 11'd0};
+      bit [39:0]  held_beat = root_addr(r17, other);
+      int         t1;
+      int         t2;
+      int         t3;
+      int         b0;
+      int         waited;
+      vmw_pt_page p1;
+      vmw_pt_page p2;
+      vmw_req     r1;
+      vmw_req     r2;
+      vmw_req     rd;
+      model.fill_leaf(r17, 8'd17, {page[31:9], 9'd0}, 0, 0, 0);
+      model.fill_leaf(r17, 8'd17, other, 50, 20, 10);
+      volume_write(8'd17, 1'b1, 32'h0080_0000, r17);
+      get_tag(t1);
+      p1 = queue_pages(t1, 0, 1, 0);
+      get_tag(t2);
+      p2 = queue_pages(t2, 0, 1, 0);
+      get_tag(t3);
+      pt_wait();
+      b0 = u_mem.n_b;
+      u_mem.held[held_beat[39:5]] = 1;
+      r1 = send(req_page(OP_WRITE, t1, 8'd17, page, 1), p2);
+      r2 = send(req_page(OP_WRITE, t2, 8'd17, page, 1), p2);
+
+      // the misses of the other line start with the write response of the first
+      while (u_mem.n_b == b0) @(tick);
+      rd = new();
+      rd.data = req_page(OP_READ, t3, 8'd17, other, 256);
+      req_hi.push_back(rd);
+      waited = 0;
+      while (!req_done(r2) && waited < 3000) begin
+        @(tick);
+        waited++;
+      end
+      if (!req_done(r2)) fail("restarted write waited for the held walks of another directory line");
+      u_mem.held.delete();
+      drain();
+      expect_status(t1, 0, ST_OK, "first write before the held walks");
+      expect_status(t2, 0, ST_OK, "restarted write beside the held walks");
+      if (payload_of(t1, 0) != payload_of(t2, 0))
+        fail("two first writes of one page returned different entries");
+    end
 
     // empty the ring
     while (model.ring_level() > 0) begin

@@ -52,6 +52,9 @@ module vmw_axi_mem (
   int  b_stall_pct  = 0;
   bit  trace        = 0;
 
+  // beats whose reads are answered only once the bench deletes them here
+  bit  held[bit [34:0]];
+
   initial trace = $test$plusargs("trace_axi");
 
   // statistics
@@ -234,7 +237,7 @@ module vmw_axi_mem (
         automatic bit seen_id[bit [6:0]];
         for (int i = 0; i < reads.size(); i++) begin
           if (!seen_id.exists(reads[i].id)) begin
-            if (reads[i].due <= $realtime) begin
+            if (reads[i].due <= $realtime && !held.exists(reads[i].addr[39:5])) begin
               r_cur = reads[i];
               reads.delete(i);
               break;
