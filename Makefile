@@ -100,8 +100,8 @@ picture: $(FINAL_PNG)
 define gds_merge
 	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(1) --top ojai_vmw \
 	  --tech $(KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
-	  --black-box 'fakeram.*' -o $$@.new > $$(@D)/gds.log 2>&1 || { cat $$(@D)/gds.log; exit 1; }
-	mv $$@.new $$@
+	  --black-box 'fakeram.*' -o $@.new > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
+	mv $@.new $@
 endef
 
 $(FINAL_GDS): $(FINAL_DB) scripts/gds_merge.py
