@@ -4,7 +4,9 @@
 
 include = ["signoff/ojai_vmw.limits.toml", "signoff/ojai_vmw_common.toml"]
 design = "design.json"
-patience = 4
+# The full timing audit searches from each of the 2,125 port bits in turn,
+# about 4 s each in the functional mode.
+patience = 8
 
 [files]
 synth = "build/synth/ojai_vmw.v"

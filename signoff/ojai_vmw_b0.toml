@@ -5,7 +5,9 @@
 # clk_core at 1.12 GHz, by timing repair on the routed layout of A0
 include = ["signoff/ojai_vmw.limits.toml", "signoff/ojai_vmw_common.toml"]
 design = "build/b0/design.json"
-patience = 4
+# The full timing audit searches from each of the 2,125 port bits in turn,
+# about 4 s each in the functional mode.
+patience = 8
 
 [files]
 synth = "build/synth/ojai_vmw.v"
