@@ -24,7 +24,8 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 
 # Every port but the clocks meets one buffer beside its pin. buffer_ports
 # leaves out ports under case analysis and those that scan stitching
-# rewired, so the ports are taken one by one.
+# rewired, so the ports are taken one by one. Timing repair removed some
+# such buffers on critical inputs, so they are kept as they are.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set port_buffers 0
@@ -37,8 +38,9 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
   set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
-  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
-    -location [list $x $y] -buffer_name port_buffer -net_name port_net
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
   incr port_buffers
 }
 puts "port buffers: $port_buffers"
