@@ -166,36 +166,48 @@ check-cases: $(BUILD)/floorplan/floorplan.odb
 
 # Each corner's timing model is written in a session of its own, from an SDC
 # without the input driving cell, which the model would otherwise add to
-# every arc.
-VIEWS_DIR     := $(BUILD)/views
+# every arc. Revision A0's views go to build/views, B0's to build/b0/views;
+# the abstract is the same for both, since B0 keeps A0's pins and outline,
+# and each revision writes its own.
 VIEW_CORNERS  := SS TT FF
-VIEWS         := $(addprefix $(VIEWS_DIR)/ojai_vmw,.gds .lef .v .sdc) \
-                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ojai_vmw_$(corner).lib $(VIEWS_DIR)/ojai_vmw_$(corner).spef)
+VIEW_NAMES     = $(addprefix $(1)/ojai_vmw,.gds .lef .v .sdc) \
+                 $(foreach corner,$(VIEW_CORNERS),$(1)/ojai_vmw_$(corner).lib $(1)/ojai_vmw_$(corner).spef)
 
-views: $(VIEWS)
+# views folder, final stage folder, clk_core period in ps
+define views_rules
+$(1)/ojai_vmw.gds: $(2)/ojai_vmw.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(VIEWS_DIR)/ojai_vmw.gds: $(FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
+$(1)/ojai_vmw.v: $(2)/final.odb
+	@mkdir -p $$(@D)
+	cp $(2)/ojai_vmw.v $$@
 
-$(VIEWS_DIR)/ojai_vmw.v: $(FINAL_DB)
-	@mkdir -p $(@D)
-	cp $(FINAL_DIR)/ojai_vmw.v $@
+$(1)/run/model.sdc: $(SDC_FILES) scripts/sdc_no_drivers.py
+	@mkdir -p $$(@D)
+	python3 scripts/sdc_no_drivers.py $(FUNC_SDC) > $$@
 
-$(VIEWS_DIR)/run/model.sdc: $(SDC_FILES) scripts/sdc_no_drivers.py
-	@mkdir -p $(@D)
-	python3 scripts/sdc_no_drivers.py $(FUNC_SDC) > $@
+$(1)/ojai_vmw_%.lib $(1)/ojai_vmw_%.spef: $(2)/final.odb $(1)/run/model.sdc flow/views.tcl flow/config.tcl
+	CORE_PERIOD=$(3) VIEWS_CORNER=$$* VIEWS_DIR=$(1) VIEWS_DB=$(2)/final.odb VIEWS_SDC=$(1)/run/model.sdc \
+	$$(PNR_RUN) --log $(1)/run/views_$$*.log flow/views.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(1)/run/views_$$*.log; exit 1; }
 
-$(VIEWS_DIR)/ojai_vmw_%.lib $(VIEWS_DIR)/ojai_vmw_%.spef: $(FINAL_DB) $(VIEWS_DIR)/run/model.sdc flow/views.tcl flow/config.tcl
-	VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(VIEWS_DIR)/run/model.sdc \
-	$(PNR_RUN) --log $(VIEWS_DIR)/run/views_$*.log flow/views.tcl > /dev/null 2>&1 \
-	  || { tail -30 $(VIEWS_DIR)/run/views_$*.log; exit 1; }
+$(1)/ojai_vmw.lef $(1)/ojai_vmw.sdc &: $(2)/final.odb $(SDC_FILES) flow/abstract.tcl flow/config.tcl
+	@mkdir -p $(1)/run
+	CORE_PERIOD=$(3) VIEWS_DIR=$(1) VIEWS_DB=$(2)/final.odb VIEWS_SDC=$(FUNC_SDC) \
+	$$(PNR_RUN) --log $(1)/run/abstract.log flow/abstract.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(1)/run/abstract.log; exit 1; }
+endef
 
-$(VIEWS_DIR)/ojai_vmw.lef $(VIEWS_DIR)/ojai_vmw.sdc &: $(FINAL_DB) $(SDC_FILES) flow/abstract.tcl flow/config.tcl
-	@mkdir -p $(VIEWS_DIR)/run
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(FUNC_SDC) \
-	$(PNR_RUN) --log $(VIEWS_DIR)/run/abstract.log flow/abstract.tcl > /dev/null 2>&1 \
-	  || { tail -30 $(VIEWS_DIR)/run/abstract.log; exit 1; }
+VIEWS_DIR    := $(BUILD)/views
+B0_VIEWS_DIR := $(B0_DIR)/views
+A0_PERIOD    := 925.9
+$(eval $(call views_rules,$(VIEWS_DIR),$(FINAL_DIR),$(A0_PERIOD)))
+$(eval $(call views_rules,$(B0_VIEWS_DIR),$(B0_DIR)/final,$(B0_PERIOD)))
+
+.PHONY: views-b0
+views: $(call VIEW_NAMES,$(VIEWS_DIR))
+views-b0: $(call VIEW_NAMES,$(B0_VIEWS_DIR))
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -237,12 +249,16 @@ scan-sim:
 	echo "SCAN_DIR=$(BUILD)/scan_sim scripts/scan_sim.sh $$netlist"; \
 	SCAN_DIR=$(BUILD)/scan_sim scripts/scan_sim.sh $$netlist
 
-# The repaired or routed layout, else the one after the clock tree
-clock-report:
-	@db=$$($(call first_file,$(BUILD)/eco/eco.odb $(BUILD)/route/route.odb $(BUILD)/cts/cts.odb)); \
-	if [ -z "$$db" ]; then echo "clock-report: no layout with a clock tree in $(BUILD)"; exit 1; fi; \
-	echo "CLOCK_OUT=$(BUILD)/clock_report scripts/clock_report.sh $$db"; \
-	CLOCK_OUT=$(BUILD)/clock_report scripts/clock_report.sh $$db
+# The final layout of each revision, with the parasitics of its views
+CLOCK_REPORT_RUN = CLOCK_SPEF_SS=$(1)/ojai_vmw_SS.spef CLOCK_SPEF_FF=$(1)/ojai_vmw_FF.spef \
+	CLOCK_OUT=$(2) scripts/clock_report.sh $(3)
+
+.PHONY: clock-report-b0
+clock-report: $(FINAL_DB) $(VIEWS_DIR)/ojai_vmw_SS.spef $(VIEWS_DIR)/ojai_vmw_FF.spef
+	$(call CLOCK_REPORT_RUN,$(VIEWS_DIR),$(BUILD)/clock_report,$(FINAL_DB))
+
+clock-report-b0: $(B0_DB) $(B0_VIEWS_DIR)/ojai_vmw_SS.spef $(B0_VIEWS_DIR)/ojai_vmw_FF.spef
+	CORE_PERIOD=$(B0_PERIOD) $(call CLOCK_REPORT_RUN,$(B0_VIEWS_DIR),$(B0_DIR)/clock_report,$(B0_DB))
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -279,7 +295,7 @@ signoff:
 	@failed=""; \
 	$(SIGNOFF_RUN) || failed="$$failed signoff"; \
 	$(SIGNOFF) run $(SIGNOFF_B0_CONFIG) -j $(THREADS) || failed="$$failed signoff-b0"; \
-	for check in xcheck scan-sim clock-report formal; do \
+	for check in xcheck scan-sim clock-report clock-report-b0 formal; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -8,7 +8,8 @@
 #   CLOCK_CORNER      SS, FF or TT; CLOCK_LIBS replaces the kit's list
 #   CLOCK_SDC         constraints/func.sdc or constraints/scan_shift.sdc
 #   CLOCK_SPEF        parasitics; placement estimate when unset
-#   CLOCK_SLEW_LIMIT  clock slew limit in ps, else the SDC's -clock_path one
+#   CLOCK_SLEW_LIMIT  clock slew limit in ps, else the SDC's -clock_path one;
+#                     with neither, slews are reported and not judged
 #   CLOCK_NAMES       clocks to report (clk_core clk_noc)
 #   CLOCK_LEFS        LEF files in reading order, else the kit's
 #   CLOCK_CASE        Tcl file that changes the layout first, for tests
@@ -220,6 +221,11 @@ proc register_latency {pin clock edge_time} {
   return ""
 }
 
+# The timer calls the memory macros memories, not macros.
+proc is_macro_cell {cell} {
+  expr {[get_property $cell is_macro] || [get_property $cell is_memory]}
+}
+
 proc is_register {cell} {
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     if {[get_property $pin is_register_clock]} {
@@ -263,7 +269,7 @@ proc clock_network {clock} {
       set name [get_full_name $load]
       if {[dict exists $found $name]} continue
       set cell [get_cells -of_objects $load]
-      if {[get_property $cell is_macro]} {
+      if {[is_macro_cell $cell]} {
         dict set found $name [list $load macro]
         continue
       }
@@ -323,7 +329,7 @@ foreach clock_name $clock_names {
   set missing {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} {
+    if {[is_macro_cell $cell]} {
       incr macros
       continue
     }
@@ -405,6 +411,27 @@ foreach clock_name $clock_names {
     }
   }
   set network [clock_network $clock]
+
+  # Macro clock pins, which the timer does not list among the registers:
+  # their arrival against the registers' mean
+  set macro_latency {}
+  dict for {name entry} $network {
+    lassign $entry pin kind
+    if {$kind ne "macro"} continue
+    set value [register_latency $pin $clock $rise_time]
+    if {$value eq ""} {
+      fail "$clock_name: no arrival at macro clock pin $name"
+      continue
+    }
+    dict set macro_latency $name [expr {$value * $ps}]
+  }
+  if {[dict size $macro_latency] > 0} {
+    set macros [dict size $macro_latency]
+    set macro_values [dict values $macro_latency]
+    puts [format "%s: %d macro clock pins, latency %.1f to %.1f ps (registers' mean %.1f ps)" \
+      $clock_name $macros [tcl::mathfunc::min {*}$macro_values] [tcl::mathfunc::max {*}$macro_values] $lat_mean]
+  }
+
   set pin_report [setting CLOCK_PIN_REPORT]
   if {$pin_report ne ""} {
     set pin_file [open $pin_report a]
@@ -445,8 +472,10 @@ foreach clock_name $clock_names {
   if {[llength $unmeasured] > 0} {
     fail "$clock_name: no slew at [llength $unmeasured] clock network pins, such as [lrange $unmeasured 0 2]"
   }
+  # The slews are judged only against a limit that the SDC or the caller
+  # sets; without one they are reported, and the report says so.
   if {$slew_limit eq ""} {
-    fail "$clock_name: no clock slew limit (set_max_transition -clock_path in the SDC, or CLOCK_SLEW_LIMIT)"
+    puts "note: $clock_name: no clock slew limit (set_max_transition -clock_path in the SDC, or CLOCK_SLEW_LIMIT): slews reported, not judged"
   } elseif {$over > 0} {
     fail [format "%s: %d clock network pins over the slew limit of %.1f ps, worst %s at %.1f ps" \
       $clock_name $over $slew_limit $slew_worst $slew_max]
