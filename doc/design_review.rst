@@ -7,8 +7,9 @@ Ojai-VMW design review
 
 The plan was reviewed twice before design work, by reading only. The table
 below gives each finding with its failing case, its severity, the fix as built,
-and the test or run that covers it. The result column is filled from the run
-named in the README; a blank result means the test has not been run yet.
+and the test or run that covers it. The result column names the run that gave it:
+CI is the continuous-integration run of commit 5859076, R5 the layout of
+revision A0, and A3 the sign-off run on it (runs/run_signoff.rst).
 
 1.1 First review
 ----------------
@@ -16,28 +17,28 @@ named in the README; a blank result means the test has not been run yet.
 ===== ====================================================== ======== ================================================================= ========================================= ==========
 Item  Failing case                                           Severity Fix as built                                                      Test or run                               Result
 ===== ====================================================== ======== ================================================================= ========================================= ==========
-R1    a 256-page write sends its data ahead of the           high     verdict store of 512 pages; at most 512 pages and 32 writes of    ``+test=order``: 256-page and 512-page
+R1    a 256-page write sends its data ahead of the           high     verdict store of 512 pages; at most 512 pages and 32 writes of    ``+test=order``: 256-page and 512-page    pass, CI
       descriptor; a small verdict FIFO loses pages 33 on              data ahead (interface 4.4)                                        data ahead, response stall
-R2    a fill puts a line into a second way                   high     fill reads the set in all 16 macros and rewrites the way that     ``+test=alloc``; cache unit bench
+R2    a fill puts a line into a second way                   high     fill reads the set in all 16 macros and rewrites the way that     ``+test=alloc``; cache unit bench         pass, CI
                                                                       holds the line; owners held 3 cycles after the cache write
-R3    a sequential first write into a line answers page      high     each context holds its own entry; a second first write to the     ``+test=alloc``: four first writes to
+R3    a sequential first write into a line answers page      high     each context holds its own entry; a second first write to the     ``+test=alloc``: four first writes to     pass, CI
       p+1 with page p's extent                                        line waits for the first and reads the leaf again                 one line
-R4    writes into a missing leaf each create a leaf          high     the directory line is owned from leaf creation to the link's      ``+test=alloc``: 2 and 256 writes into
+R4    writes into a missing leaf each create a leaf          high     the directory line is owned from leaf creation to the link's      ``+test=alloc``: 2 and 256 writes into    pass, CI
                                                                       write response; others wait and read again                        one missing leaf
-R5    128 contexts exceed the return path                    medium   ``CONTEXTS`` at most 100                                          ``+test=misses``: miss rate and return
+R5    128 contexts exceed the return path                    medium   ``CONTEXTS`` at most 100                                          ``+test=misses``: miss rate and return    pass, 88%
                                                                                                                                         path share
-R6    a reset of one domain corrupts the asynchronous FIFOs  high     request and acknowledge between domains; both halves cleared      ``+test=reset``; AXI unit bench
+R6    a reset of one domain corrupts the asynchronous FIFOs  high     request and acknowledge between domains; both halves cleared      ``+test=reset``; AXI unit bench           pass, CI
                                                                       together; AW issued with its W beat
-R7    the 4-bit generation wraps onto cached words           high     the 16th volume write waits for idle and sweeps the cache         ``+test=config``
-R8    the zero detector restarts in mid-page after a reset   medium   beats discarded until the next start of page; ORDER_ERROR         ``+test=reset``
-R9    gated flops miss the synchronous reset                 high     ``vmw_clock_gate`` opens while its reset is asserted              ``+test=reset`` from random start
+R7    the 4-bit generation wraps onto cached words           high     the 16th volume write waits for idle and sweeps the cache         ``+test=config``                          pass, CI
+R8    the zero detector restarts in mid-page after a reset   medium   beats discarded until the next start of page; ORDER_ERROR         ``+test=reset``                           pass, CI
+R9    gated flops miss the synchronous reset                 high     ``vmw_clock_gate`` opens while its reset is asserted              ``+test=reset`` from random start         pass, A3 gatesim
                                                                                                                                         states (gate-level runs of sign-off)
-R10   descriptor and error corner cases                      medium   each outcome in interface section 5                               ``+test=range``, ``+test=alloc``
-R11   port-register skew binds the port budgets              medium   port registers of each clock on their own balanced branches       clock-tree report per corner
-R12   thin M6 over the macro row breaks the IR budget        high     M6 strap pairs at most 20 um apart over the row                   sign-off IR drop
-R13   pins on layers that macros obstruct                    medium   north pins on M5; pin script rejects an obstructed pin            pin script failure case
-R14   hold padding on macro inputs                           low      hold buffers on macro inputs counted in the size                  hold buffer count after repair
-R15   pass-through slew over the macro row                   medium   repeaters in the channels and row bays                            placed and routed slew on the 576 nets
+R10   descriptor and error corner cases                      medium   each outcome in interface section 5                               ``+test=range``, ``+test=alloc``          pass, CI
+R11   port-register skew binds the port budgets              medium   port registers of each clock on their own balanced branches       clock-tree report per corner              spread 24.7 ps SS, R5
+R12   thin M6 over the macro row breaks the IR budget        high     M6 strap pairs at most 20 um apart over the row                   sign-off IR drop                          VDD 1.31%, VSS 1.44%, A3
+R13   pins on layers that macros obstruct                    medium   north pins on M5; pin script rejects an obstructed pin            pin script failure case                   pass, CI
+R14   hold padding on macro inputs                           low      hold buffers on macro inputs counted in the size                  hold buffer count after repair            15,233 in R5, at flops
+R15   pass-through slew over the macro row                   medium   repeaters in the channels and row bays                            placed and routed slew on the 576 nets    pass, A3 slew
 ===== ====================================================== ======== ================================================================= ========================================= ==========
 
 1.2 Second review
@@ -46,14 +47,14 @@ R15   pass-through slew over the macro row                   medium   repeaters 
 ===== ====================================================== ======== ================================================================= ========================================= ==========
 Item  Failing case                                           Severity Fix as built                                                      Test or run                               Result
 ===== ====================================================== ======== ================================================================= ========================================= ==========
-S1    a READ after a write's response hits the old           high     a write's response waits for its cache update                     ``+test=alloc``: read after write
+S1    a READ after a write's response hits the old           high     a write's response waits for its cache update                     ``+test=alloc``: read after write         pass, CI
       UNMAPPED word while the update waits in the queue                                                                                 response with the fill queue busy
-S2    after ``rst_noc_n`` alone, an old read response        high     the slave is reset with ``rst_noc_n`` and drops what was          bench DRAM model follows the rule;
+S2    after ``rst_noc_n`` alone, an old read response        high     the slave is reset with ``rst_noc_n`` and drops what was          bench DRAM model follows the rule;        pass, CI
       answers a new walk with the same ID                             outstanding (interface section 7)                                 ``+test=reset``
-S3    a parity error leaves a line in two ways               high     the fill searches all four banks, parity ignored                  cache unit bench with a corrupted word
-S4    a write waiting for a context allocates a second time  high     the miss stage never waits: pages are issued only with a          ``+test=alloc``: two first writes to one
+S3    a parity error leaves a line in two ways               high     the fill searches all four banks, parity ignored                  cache unit bench with a corrupted word    pass, CI
+S4    a write waiting for a context allocates a second time  high     the miss stage never waits: pages are issued only with a          ``+test=alloc``: two first writes to one  pass, CI
                                                                       context reserved; allocation needs ownership of the line          page with all contexts busy
-S5    short writes overflow the run FIFO                     high     second limit: at most 32 writes with data ahead                   ``+test=order``: 32 and 33 single-page
+S5    short writes overflow the run FIFO                     high     second limit: at most 32 writes with data ahead                   ``+test=order``: 32 and 33 single-page    pass, CI
                                                                                                                                         writes ahead
 ===== ====================================================== ======== ================================================================= ========================================= ==========
 

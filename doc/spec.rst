@@ -300,22 +300,23 @@ The first synthesis at the planned 96 contexts gave 170,274 cells, of which
 the walk engine took 137,836 (22,875 flops). Each context costs about 1,400
 cells: its 218 bits of state, the lane select of its entry, two key compares
 and its state machine. At 32 contexts, the bottom of the accepted range, the
-block gives 77,057 cells (walk engine 45,123), the nearest to the planned
+block gave 77,057 cells (walk engine 45,123), the nearest to the planned
 78,000, so ``CONTEXTS`` is 32. The miss benchmark is normalized to the number
-of contexts, so its target does not move.
+of contexts, so its target does not move. The frozen RTL synthesizes to the
+cells in the following table (run R5).
 
 =============== ======== ========
 Unit            Cells    Flops
 =============== ======== ========
-vmw_walk        45,123   8,091
-vmw_cache       7,154    2,133
-vmw_zero        6,818    1,512
-vmw_rsp         6,563    2,450
-vmw_axi         6,163    3,331
-vmw_front       2,898    753
+vmw_walk        46,932   7,802
+vmw_cache       7,200    2,133
+vmw_zero        6,906    1,512
+vmw_rsp         6,593    2,450
+vmw_axi         6,384    3,331
+vmw_front       2,947    753
 vmw_pass        2,304    1,152
 other           34       4
-total           77,057   19,426
+total           79,300   19,137
 =============== ======== ========
 
 9 Clocking and scan
@@ -357,7 +358,7 @@ shift mode's constraints assume so.
 =================================== ===================================================
 Plan                                Specification
 =================================== ===================================================
-96 walk contexts, 78,000 cells      32 contexts for 77,057 cells (section 8)
+96 walk contexts, 78,000 cells      32 contexts for 79,300 cells (section 8)
 attached contexts resume one per    each waiting context takes its own entry from the
 cycle from a held line              returning beat in the same cycle
 first writes to one line share one  they are written one after the other
@@ -366,4 +367,24 @@ hit and miss searches share one     pages are issued with a context counted for 
 pipeline with stalls                so cycles 2 to 4 never stall
 cache fill reads one bank's tags    it reads all four banks (second review)
 AXI inputs registered at the edge   inputs reach a register or FIFO through a few gates
+free ring under the macro row       free ring in the row's west end, facing the volume
+                                    table (doc/floorplan.rst)
 =================================== ===================================================
+
+12 Freeze
+=========
+
+The RTL is frozen as of commit 3c0ced6, the last to change rtl/. The outline
+is fixed from then on, as the following table shows. Later RTL changes need a
+reason from a report, a review or a failing test.
+
+========== ============================
+Item       Value
+========== ============================
+die        397.17 x 154.44 um
+die area   61,339 um2
+core       395.01 x 152.28 um, 2.59:1
+margin     1.08 um on each side
+start      62% utilization
+========== ============================
+

@@ -18,15 +18,52 @@ R1     25d9929  detailed route --           --           -3.0 ps       0        
 R2     25d9929  detailed route -12.1        +0.5         +4.9 / +1.7   0          0         108,165 / 69%
 R3     25d9929  global route   -438 before  --           --            failed     --        --
                                repair                                  (GRT-0232)
+R4     f5c795b  repair         +12.9        +11.4        +3.1 / +3.2   0          0         121,161 / 70%
+R5     5859076  repair (A0)    +5.9         +11.2        +3.7 / +5.8   0          0         121,161 / 70%
+B0     5859076  repair at      +5.4         +11.2        +3.6 / +5.8   0          0         121,161 / 70%
+                1.12 GHz
 ====== ======== ============== ============ ============ ============= ========== ========= ===============
 
-Bench figures come from ``signoff run signoff/ojai_vmw.toml --only design,bench``
-at commit 3c0ced6: hit_per_kcycle 1000, hit_latency_cycles 5, miss_rate_pct 88,
-all ten runs passing.
+Sign-off runs, each named in runs/run_signoff.rst. Each A run is
+``signoff run signoff/ojai_vmw.toml``, each B run
+``signoff run signoff/ojai_vmw_b0.toml``, with ``--only`` as listed:
+
+====== ======== ====================================================== =======================================
+Run    Layout   Checks                                                 Verdict
+====== ======== ====================================================== =======================================
+S1     R4 (no   whole run, stopped after 95 minutes in the timing      failed electrical, slack (scan_shift),
+       repair)  audit                                                  rtl
+A1     R4       all but clocks, sdc, constrained, exceptions;          failed electrical (6 ports)
+                stopped before drc and mutants
+A2     R5       as A1, without bench, coverage, mutants; stopped by a  the checks that ended passed
+                machine restart before routing, drc, ir, rtl, gatesim
+B1     R5, B0   layout, logic and timing checks; stopped by the        the checks that ended passed
+                restart before routing, drc, goals
+A3     R5       all but clocks, sdc, constrained, exceptions           24 passed, SIGNOFF PARTIAL
+A4     R5       clocks, sdc, constrained, exceptions                   running
+B2     R5, B0   layout and logic checks; stopped for memory            the checks that ended passed
+B3     R5, B0   bench, routing, timing and goals                       running
+B4     R5, B0   drc                                                    running
+====== ======== ====================================================== =======================================
+
+Bench figures come from the CI run of commit 5859076 (``signoff run
+signoff/ojai_vmw.toml --only lock,design,bench,coverage,mutants``):
+hit_per_kcycle 1000, hit_latency_cycles 5, miss_rate_pct 88, all ten runs
+passing, lines 98.5% and branches 98.4% covered, 26 of 30 and 19 of 20
+mutants caught. That CI run took 34.6 minutes from a clean clone.
 
 2 Records
 =========
 
 - run_size.rst: the size decision (S96, S32).
 - run_route.rst: the first routed layouts (R1, R2, R3).
-- run_verif.rst: coverage and mutants (V1).
+- run_verif.rst: coverage and mutants (V1, V2).
+- run_signoff.rst: the ring in the row, repair on the routed layout, B0, and
+  the sign-off runs (R4, R5, B0, S1, A1 to A4, B1 to B4).
+- signoff_a3.txt, signoff_a3_paths.txt: run A3's verdicts, and the worst
+  path of each group per mode and corner.
+- clock_report_a0.txt, clock_report_b0.txt: the project's clock report on
+  the final layouts.
+- signoff.csv: the figures of runs A3 and B3, written by ``--record``.
+- layout_a0.png: the routed block of revision A0 (R5); layout.png: the placed
+  block of run R2, each unit in its own colour.

@@ -1,0 +1,196 @@
+=============================================
+Routed layouts and sign-off runs (R4 to B0)
+=============================================
+
+1 Layouts
+=========
+
+R3 had failed global routing (GRT-0232) at one column of gcells, x = 274.7 um,
+y = 1 to 20 um. The congestion report's nets there were pass-through outputs,
+response data and walk-engine nets, all running east to west::
+
+    violation type: Horizontal congestion
+        srcs: net:clknet_0_u_axi__03348_ ... net:pt_out_data[121] net:pt_out_data[189] ...
+        comment: capacity:27 usage:30 congestion:3
+        bbox = (274.7400, 13.6800) - (275.3100, 14.2500) on Layer -
+
+The free ring (42 um tall) stood under the macro row at x = 273.7 um, so with
+the row it formed a wall from y = 28 um to the north edge, and every wire
+between the west and east parts of the south band passed in the 28 um below
+it. The ring moved into the row's west end, paired with the volume table
+across a channel (doc/floorplan.rst, commit 3a0ec0e). The core became
+395.01 x 152.28 um (2.59:1) at 62%.
+
+========================= ============== ==============
+Placement estimate        Ring below row Ring in row
+========================= ============== ==============
+tracks over 115%          9,358          949
+die share over 100%       25%            10%
+global route              failed         0 overflow
+========================= ============== ==============
+
+A trial that clocked the macros 70 ps ahead of the registers, to spare the
+hold buffers on their inputs, did not lower the count (8,595 against 8,346
+after the tree): the hold buffers sit at flop inputs (8,127 at D, 4,085 at
+SI), not at the macros, so the trial was dropped.
+
+R5 (commit 5859076, the layout of revisions A0 and B0) adds a buffer beside
+every port but the clocks (2,083), kept out of timing repair, and the repair
+stage on the routed layout (flow/eco.tcl). Slack by the layout tool's timer
+at SS 0.63 V 100 C with 5% OCV:
+
+=================== ============ ============ ============= ===========================
+Stage               clk_core     clk_noc      Hold core/noc Other
+=================== ============ ============ ============= ===========================
+placement           +51.0 ps     +74.6 ps     +20.7 / +23.8 2,083 port buffers
+clock tree          +13.5 ps     +9.4 ps      +5.6 / +5.1   skew 31.6 / 14.4 ps
+global route        -2.8 ps      -30.3 ps     +5.8 / +6.5   0 overflow
+detailed route      -38.6 ps     +11.1 ps     -2.7 / +2.3   0 violations
+repair, round 1     +1.6 ps      +11.2 ps     +3.7 / +5.8   105 cells resized
+repair, round 2     +5.9 ps      +11.2 ps     +3.7 / +5.8   12 more
+=================== ============ ============ ============= ===========================
+
+(The figures before repair, clock tree to detailed route, are those of R4,
+which differs from R5 only in the six port buffers that repair had removed;
+R5's own detailed-route figures are in the repair log's round 0.)
+
+Global routing reads the tree very differently from the placement estimate:
+before its repair, clk_core was at -242 ps and hold at -118 ps (543 ends),
+which the stage's repair closed. This is the jump that broke R3.
+
+Revision B0 repairs R5's A0 layout at clk_core 892.9 ps (make b0):
+
+=================== ============ ============ ===========================
+Round               clk_core     Hold core    Changes
+=================== ============ ============ ===========================
+0 (A0 layout)       -26.1 ps     +3.7 ps      330 ends failing, TNS -2,451 ps
+1                   +0.6 ps      +3.6 ps      495 cells resized (221 Vt)
+2                   +5.4 ps      +3.6 ps      9 more
+3                   +5.4 ps      +3.6 ps      none
+=================== ============ ============ ===========================
+
+Both revisions have 121,161 cells (8,905 taps), 13.4% SLVT, and no router
+marker after repair.
+
+2 Sign-off runs
+===============
+
+S1 was the first whole run, on R4 before the repair stage existed. It was
+stopped after 95 minutes in the timing audit, which searches from each of
+the 2,125 port bits in turn (about 4.4 s each in the functional mode, two
+passes), so it would have reached its 240-minute time-out. Its results up to
+then led to the changes of commit f5c795b::
+
+    FAIL  electrical   fail port_buffers: 76 ports meet logic with no buffer or pad between
+    OPEN  slack        fail setup/func/SS: -0.016975 ns (at least 0), u_walk.u_match.g_ctx[17].vol_r[5]$_DFF_P_/QN
+                       to u_walk.u_match.g_ctx[15].node_r[7]$_DFFE_PP_/D
+                       fail setup/scan_shift/SS: -0.12004 ns, rst_core_n to u_walk.u_alloc.aw_addr[17]$_DFFE_PP_/D
+                       fail output_setup/scan_shift/SS: -4.7187 ns, rst_noc_n to axi_bready
+    FAIL  rtl          fail registers: 3769 of 20386 registers' next states differ from the RTL
+    PASS  crossings, equiv, lvs, drc, routing, ir, power, gatesim, coverage, bench
+
+The layout tool had read that functional path at -18.3 ps. In shift mode the
+resets pass the synchronizers and reach every register, which the 0.8 ns
+crossing bound timed; the shift mode now holds them inactive. eqcheck proves
+the final netlist equal to the RTL (exit 0), so the registers that the rtl
+check finds different from a matching state are listed under [[retimed]].
+
+A1 ran every check but the four that need the audit (clocks, sdc,
+constrained, exceptions) on R4 with the repair stage: all slack items passed
+in both modes at SS, TT and FF, and six AXI handshake inputs had no port
+buffer, which led to R5.
+
+A2 and B1 ran on R5 (commit 5859076): A2 every check of A1 but bench,
+coverage and mutants, B1 the layout, logic and timing checks of B0 (not
+gatesim, power, IR drop or rtl). A restart of the machine stopped both
+before their routing, drc and goals checks (A2 also before ir, rtl and
+gatesim); the checks that had ended all passed. Worst slack by the sign-off
+timer, in ps, clk_core and clk_noc, with extracted parasitics and 5% OCV:
+
+============== ============ ============ ============ ============
+Corner         A0 setup     A0 hold      B0 setup     B0 hold
+============== ============ ============ ============ ============
+func SS        +16.2, +3.5  +9.6, +20.5  +8.7, +3.5   +9.6, +20.5
+func TT        +127, +95    +8.9, +10.1  +115, +95    +8.9, +10.1
+func FF        +172, +146   +3.1, +5.7   +159, +146   +3.2, +5.7
+scan_shift SS  +4,289       +9.6, +20.5  +4,301       +9.6, +20.5
+============== ============ ============ ============ ============
+
+The crossings' 0.8 ns bound has +78.6 ps on its worst path (a read-FIFO word
+into the match table). The sign-off timer reads clk_core about 10 ps better
+than the layout tool (+16.2 against +5.9 ps in A0). B0's frozen check found
+only resized cells, and equiv proves its netlist equal to the synthesized one.
+
+3 Sign-off runs on the rebuilt R5
+=================================
+
+The build folder did not survive the restart, so R5 was rebuilt from commit
+5859076 with ``make final b0 THREADS=8``: 15 minutes from the RTL to A0's
+GDS. The repair log gave the same figures as before (clk_core +5.9 ps,
+clk_noc +11.2 ps, hold +3.7 and +5.8 ps; B0 +5.4 ps), so the flow repeats at
+a fixed thread count. The sign-off configuration is that of commit 5859076.
+
+====== ========= ============================================= ========================================
+Run    Revision  Checks (``--only``)                           Result
+====== ========= ============================================= ========================================
+A3     A0        every check but clocks, sdc, constrained and  24 passed, none failed;
+                 exceptions, with ``--record``, -j 3           SIGNOFF PARTIAL (runs/signoff_a3.txt)
+A4     A0        clocks, sdc, constrained, exceptions, -j 4    running
+B2     B0        layout and logic checks, -j 2                 stopped when memory ran short; lock,
+                                                               size, design, structure, placement,
+                                                               equiv, frozen, lvs and grid had passed
+B3     B0        lock, design, bench, crossings, routing,      running
+                 corners, parasitics, slack, electrical,
+                 macros, goals, with ``--record``, -j 2
+B4     B0        drc, -j 4                                     running
+====== ========= ============================================= ========================================
+
+3.1 Run A3
+----------
+
+A3 (runs/signoff_a3.txt) passed every check that it ran: lock, design, bench
+(14 runs), coverage, mutants, gatesim (20 runs), size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+corners, parasitics, slack (36 items), electrical (13 items) and goals. It
+took 3 hours 2 minutes beside A4 and B2. Its figures, now in
+runs/signoff.csv:
+
+=========================== ===========================
+Figure                      A3
+=========================== ===========================
+cells (synthesized)         79,280
+cell area                   16,422.7 um2
+die area                    61,338.9 um2
+wire length                 1.612 m
+power (TT, bench workload)  161.83 mW
+worst setup slack           +3.5 ps (clk_noc, func SS)
+worst hold slack            +3.1 ps (clk_core, func FF)
+static IR drop              VDD 1.31%, VSS 1.44%
+=========================== ===========================
+
+runs/signoff_a3_paths.txt lists the worst setup and hold path of each path
+group in each mode and corner, generated from the run's timing reports by
+scripts/signoff_excerpt.py. The tightest are clk_noc's setup from the
+``axi_wready`` port to the write-channel clock gate (+3.5 ps at SS) and
+clk_core's hold from the cache's entry register to the front end's parity
+counter (+3.1 ps at FF).
+
+What its notes leave out, as the command states them:
+
+- drc ran the kit's deck on 128 of the die's 640 windows, and 88,045 markers
+  in 14 rules that the kit's stock blocks also break were not judged. The
+  memory macros are black boxes.
+- lvs traced the GDS's metal and vias to the cells' pins; the kit has no LVS
+  deck, and no device was extracted.
+- rtl: 984 of 59,805 compare points (the macros' write-data pins) rest on
+  20,000 random cycles, not on a proof.
+- power and IR drop count the macros only as far as their Liberty states,
+  and the activity has no glitches.
+- Paths through the macros are timed on their typical view only.
+- mutants: 26 of 30 and 19 of 20 caught, as in CI. The survivors are a
+  stuck compare in the match unit's done flag (rtl/vmw_match.sv line 278),
+  an inverted clock at one AXI queue's clock gate (rtl/vmw_clock_gate.sv),
+  bit 0 of the read-pointer synchronizer's reset value (rtl/vmw_sync.sv), and
+  two inverted constants in the match unit's entry update (lines 951 and
+  1016). They have no test that catches them yet.
+

@@ -1,0 +1,14 @@
+name,figure,value
+ojai_vmw,bench_cycles,48934
+ojai_vmw,bench_hit_latency_cycles,5
+ojai_vmw,bench_hit_per_kcycle,1000
+ojai_vmw,bench_miss_rate_pct,88
+ojai_vmw,cell_area_um2,16422.7
+ojai_vmw,core_area_um2,60152.1
+ojai_vmw,die_area_um2,61338.9
+ojai_vmw,hold_slack_ns,0.003117
+ojai_vmw,period_ns,0.9259
+ojai_vmw,power_mw,161.83
+ojai_vmw,setup_slack_ns,0.003507
+ojai_vmw,synth_cells,79280
+ojai_vmw,wire_length_um,1.61234e+06
