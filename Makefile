@@ -250,14 +250,14 @@ scan-sim:
 	SCAN_DIR=$(BUILD)/scan_sim scripts/scan_sim.sh $$netlist
 
 # The final layout of each revision, with the parasitics of its views
-CLOCK_REPORT_RUN = CLOCK_SPEF_SS=$(1)/ojai_vmw_SS.spef CLOCK_SPEF_FF=$(1)/ojai_vmw_FF.spef \
+CLOCK_REPORT_RUN = CLOCK_SPEF_SS=$(1)/ojai_vmw_SS.spef CLOCK_SPEF_TT=$(1)/ojai_vmw_TT.spef CLOCK_SPEF_FF=$(1)/ojai_vmw_FF.spef \
 	CLOCK_OUT=$(2) scripts/clock_report.sh $(3)
 
 .PHONY: clock-report-b0
-clock-report: $(FINAL_DB) $(VIEWS_DIR)/ojai_vmw_SS.spef $(VIEWS_DIR)/ojai_vmw_FF.spef
+clock-report: $(FINAL_DB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ojai_vmw_$(corner).spef)
 	$(call CLOCK_REPORT_RUN,$(VIEWS_DIR),$(BUILD)/clock_report,$(FINAL_DB))
 
-clock-report-b0: $(B0_DB) $(B0_VIEWS_DIR)/ojai_vmw_SS.spef $(B0_VIEWS_DIR)/ojai_vmw_FF.spef
+clock-report-b0: $(B0_DB) $(foreach corner,$(VIEW_CORNERS),$(B0_VIEWS_DIR)/ojai_vmw_$(corner).spef)
 	CORE_PERIOD=$(B0_PERIOD) $(call CLOCK_REPORT_RUN,$(B0_VIEWS_DIR),$(B0_DIR)/clock_report,$(B0_DB))
 
 # ----------------------------------------------------------------------------

@@ -9,7 +9,7 @@ The plan was reviewed twice before design work, by reading only. The table
 below gives each finding with its failing case, its severity, the fix as built,
 and the test or run that covers it. The result column names the run that gave it:
 CI is the continuous-integration run of commit 5859076, R5 the layout of
-revision A0, and A3 the sign-off run on it (runs/run_signoff.rst).
+revision A0, and A3 and A4 the sign-off runs on it (runs/run_signoff.rst).
 
 1.1 First review
 ----------------
@@ -34,7 +34,7 @@ R8    the zero detector restarts in mid-page after a reset   medium   beats disc
 R9    gated flops miss the synchronous reset                 high     ``vmw_clock_gate`` opens while its reset is asserted              ``+test=reset`` from random start         pass, A3 gatesim
                                                                                                                                         states (gate-level runs of sign-off)
 R10   descriptor and error corner cases                      medium   each outcome in interface section 5                               ``+test=range``, ``+test=alloc``          pass, CI
-R11   port-register skew binds the port budgets              medium   port registers of each clock on their own balanced branches       clock-tree report per corner              spread 24.7 ps SS, R5
+R11   port-register skew binds the port budgets              medium   port registers of each clock on their own balanced branches       clock-tree report per corner              pass, 22.0 ps, A4
 R12   thin M6 over the macro row breaks the IR budget        high     M6 strap pairs at most 20 um apart over the row                   sign-off IR drop                          VDD 1.31%, VSS 1.44%, A3
 R13   pins on layers that macros obstruct                    medium   north pins on M5; pin script rejects an obstructed pin            pin script failure case                   pass, CI
 R14   hold padding on macro inputs                           low      hold buffers on macro inputs counted in the size                  hold buffer count after repair            15,233 in R5, at flops

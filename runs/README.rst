@@ -40,10 +40,11 @@ A2     R5       as A1, without bench, coverage, mutants; stopped by a  the check
 B1     R5, B0   layout, logic and timing checks; stopped by the        the checks that ended passed
                 restart before routing, drc, goals
 A3     R5       all but clocks, sdc, constrained, exceptions           24 passed, SIGNOFF PARTIAL
-A4     R5       clocks, sdc, constrained, exceptions                   running
+A4     R5       clocks, sdc, constrained, exceptions                   3 passed, clocks failed (slew at TT)
 B2     R5, B0   layout and logic checks; stopped for memory            the checks that ended passed
-B3     R5, B0   bench, routing, timing and goals                       running
-B4     R5, B0   drc                                                    running
+B3     R5, B0   bench, routing, timing and goals                       11 passed, SIGNOFF PARTIAL
+B4     R5, B0   drc                                                    passed
+B5     R5, B0   power, ir, gatesim                                     running
 ====== ======== ====================================================== =======================================
 
 Bench figures come from the CI run of commit 5859076 (``signoff run
@@ -60,8 +61,9 @@ mutants caught. That CI run took 34.6 minutes from a clean clone.
 - run_verif.rst: coverage and mutants (V1, V2).
 - run_signoff.rst: the ring in the row, repair on the routed layout, B0, and
   the sign-off runs (R4, R5, B0, S1, A1 to A4, B1 to B4).
-- signoff_a3.txt, signoff_a3_paths.txt: run A3's verdicts, and the worst
-  path of each group per mode and corner.
+- signoff_a3.txt to signoff_b4.txt: each run's console output;
+  signoff_a3_paths.txt and signoff_b3_paths.txt: the worst path of each
+  group per mode and corner.
 - clock_report_a0.txt, clock_report_b0.txt: the project's clock report on
   the final layouts.
 - signoff.csv: the figures of runs A3 and B3, written by ``--record``.

@@ -135,14 +135,15 @@ Run    Revision  Checks (``--only``)                           Result
 ====== ========= ============================================= ========================================
 A3     A0        every check but clocks, sdc, constrained and  24 passed, none failed;
                  exceptions, with ``--record``, -j 3           SIGNOFF PARTIAL (runs/signoff_a3.txt)
-A4     A0        clocks, sdc, constrained, exceptions, -j 4    running
-B2     B0        layout and logic checks, -j 2                 stopped when memory ran short; lock,
-                                                               size, design, structure, placement,
-                                                               equiv, frozen, lvs and grid had passed
-B3     B0        lock, design, bench, crossings, routing,      running
+A4     A0        clocks, sdc, constrained, exceptions, -j 4    3 passed, clocks failed (runs/signoff_a4.txt)
+B2     B0        layout and logic checks, -j 2                 stopped; lock, size, design,
+                                                               structure, placement, equiv, frozen,
+                                                               lvs and grid had passed
+B3     B0        lock, design, bench, crossings, routing,      11 passed, none failed; SIGNOFF PARTIAL
                  corners, parasitics, slack, electrical,
-                 macros, goals, with ``--record``, -j 2
-B4     B0        drc, -j 4                                     running
+                 macros, goals, with ``--record``, -j 2        (runs/signoff_b3.txt)
+B4     B0        drc, -j 4                                     passed (runs/signoff_b4.txt)
+B5     B0        power, ir, gatesim, -j 4                      running
 ====== ========= ============================================= ========================================
 
 3.1 Run A3
@@ -193,4 +194,52 @@ What its notes leave out, as the command states them:
   bit 0 of the read-pointer synchronizer's reset value (rtl/vmw_sync.sv), and
   two inverted constants in the match unit's entry update (lines 951 and
   1016). They have no test that catches them yet.
+
+3.2 Run A4
+----------
+
+A4 ran the four checks that need the full timing audit, beside A3. Its
+timing sessions took 17 minutes for the functional mode at each corner; the
+audit then searched from each port bit, once without and once with the path
+exceptions, in both modes at once, and the run ended after 4 hours 26
+minutes (15,977 s). sdc (23 items), constrained (19) and exceptions (3)
+passed; the command counted 83,830 timed endpoints, 13 exceptions and 3,424
+excepted endpoints, and notes that the resets are timed by set_max_delay
+alone. clocks passed 14 of 16 items: the tree in both modes, and the port
+registers within 21.4 ps (clk_noc, limit 40 ps) and 22.0 ps (clk_core,
+limit 46.3 ps) of the mean arrival at every corner. It failed on clock-pin
+slew at TT in both modes:
+
+::
+
+    fail slew/func/TT: 65.716 ps (at most 60), u_axi.u_rq.g_entry[3].word_q[133]$_DFF_P_/CLK; 8 of 19137 pins over
+
+The project's clock report had read only SS and FF and judged no slew
+without an SDC limit, so it had not seen this. It now reads TT as well and
+holds register and macro clock pins to 60 ps there; on the same layouts it
+finds the same 8 pins, the worst at 65.9 ps, in A0 and in B0. The failure is
+on the pending list until a clock ECO on the routed layout mends the leaf
+that drives them.
+
+3.3 Revision B0
+---------------
+
+B2 was started beside A3 with two jobs. When free memory fell to 6 GB, with
+the timing sessions of both runs open, it was stopped, and started again
+once A3's timing had ended. Its second start passed lock, size, design,
+structure, placement, equiv, frozen, lvs and grid (runs/signoff_b2.txt), but
+its DRC windows would have run two at a time for over three hours, so it was
+stopped again and its remaining checks ran as B3 and B4.
+
+B3 passed lock, design, bench (14 runs at clk_core 0.8929 ns), crossings,
+routing, corners, parasitics, slack (36 items), electrical (13 items),
+macros and goals, among them B0's own goal, a clk_core period of at most
+0.8929 ns. Its figures are in runs/signoff.csv beside A3's;
+runs/signoff_b3_paths.txt lists its worst paths. B0's worst setup slack is
++3.5 ps (clk_noc, as in A0) and clk_core's +8.7 ps at SS; its worst hold
+slack +3.2 ps at FF. B4 passed drc on the same 128 windows as A3, with
+87,990 markers in the 14 rules that are not judged.
+
+B0 keeps A0's RTL and bench, so coverage and mutants, which judge the RTL,
+were not run again for it. B5 runs power, IR drop and gate simulation on B0; it was still running at this commit. rtl was not run on B0: equiv proves its netlist equal to the synthesized one (B2).
 

@@ -12,3 +12,11 @@ ojai_vmw,power_mw,161.83
 ojai_vmw,setup_slack_ns,0.003507
 ojai_vmw,synth_cells,79280
 ojai_vmw,wire_length_um,1.61234e+06
+ojai_vmw_b0,bench_cycles,50080
+ojai_vmw_b0,bench_hit_latency_cycles,5
+ojai_vmw_b0,bench_hit_per_kcycle,1000
+ojai_vmw_b0,bench_miss_rate_pct,88
+ojai_vmw_b0,hold_slack_ns,0.003209
+ojai_vmw_b0,period_ns,0.8929
+ojai_vmw_b0,setup_slack_ns,0.00351
+ojai_vmw_b0,wire_length_um,1.6124e+06

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# clock_report.sh : clock report at the slow and fast corners, both modes
+# clock_report.sh : clock report at the slow, typical and fast corners, both modes
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -26,13 +26,18 @@ fi
 passed=0
 failed=0
 for mode in func scan_shift; do
-  for corner in SS FF; do
+  for corner in SS TT FF; do
+    # ASAP7 sign-off holds register clock pins to 60 ps of slew at TT.
+    pin_limit=
+    if [ "$corner" = TT ]; then
+      pin_limit=${CLOCK_PIN_SLEW_LIMIT_TT:-60}
+    fi
     log="$out/${mode}_${corner}.log"
     spef_variable="CLOCK_SPEF_${corner}"
     pins="$out/${mode}_${corner}_pins.txt"
     rm -f "$pins"
     if CLOCK_DB="$db" CLOCK_CORNER="$corner" CLOCK_SDC="constraints/$mode.sdc" \
-       CLOCK_SPEF="${!spef_variable:-}" CLOCK_PIN_REPORT="$pins" \
+       CLOCK_SPEF="${!spef_variable:-}" CLOCK_PIN_REPORT="$pins" CLOCK_PIN_SLEW_LIMIT="$pin_limit" \
        THREADS=$threads "${run[@]}" scripts/clock_report.tcl > "$log" 2>&1 &&
        grep -q "^clock report: pass" "$log"; then
       result=pass

@@ -14,6 +14,8 @@
 #   CLOCK_LEFS        LEF files in reading order, else the kit's
 #   CLOCK_CASE        Tcl file that changes the layout first, for tests
 #   CLOCK_PIN_REPORT  file that gets the slew of every clock network pin
+#   CLOCK_PIN_SLEW_LIMIT  slew limit in ps at register and macro clock pins
+#                     alone (clock_report.sh sets ASAP7 sign-off's 60 ps at TT)
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -440,6 +442,10 @@ foreach clock_name $clock_names {
   set slew_worst ""
   set by_kind {}
   set over 0
+  set pin_over 0
+  set pin_worst ""
+  set pin_worst_slew ""
+  set pin_limit [setting CLOCK_PIN_SLEW_LIMIT]
   set unmeasured {}
   dict for {name entry} $network {
     lassign $entry pin kind
@@ -459,6 +465,13 @@ foreach clock_name $clock_names {
     if {![dict exists $by_kind $kind] || $slew > [dict get $by_kind $kind]} {
       dict set by_kind $kind $slew
     }
+    if {$pin_limit ne "" && $kind in {register macro} && $slew > $pin_limit} {
+      incr pin_over
+      if {$pin_worst_slew eq "" || $slew > $pin_worst_slew} {
+        set pin_worst $name
+        set pin_worst_slew $slew
+      }
+    }
     if {$slew_limit ne "" && $slew > $slew_limit} {
       incr over
       if {$over <= 10} {
@@ -471,6 +484,10 @@ foreach clock_name $clock_names {
   }
   if {[llength $unmeasured] > 0} {
     fail "$clock_name: no slew at [llength $unmeasured] clock network pins, such as [lrange $unmeasured 0 2]"
+  }
+  if {$pin_over > 0} {
+    fail [format "%s: %d register or macro clock pins over the clock-pin slew limit of %.1f ps, worst %s at %.1f ps" \
+      $clock_name $pin_over $pin_limit $pin_worst $pin_worst_slew]
   }
   # The slews are judged only against a limit that the SDC or the caller
   # sets; without one they are reported, and the report says so.
