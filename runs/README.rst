@@ -44,14 +44,16 @@ A4     R5       clocks, sdc, constrained, exceptions                   3 passed,
 B2     R5, B0   layout and logic checks; stopped for memory            the checks that ended passed
 B3     R5, B0   bench, routing, timing and goals                       11 passed, SIGNOFF PARTIAL
 B4     R5, B0   drc                                                    passed
-B5     R5, B0   power, ir, gatesim                                     running
+B5     R5, B0   power, ir, gatesim                                     3 passed, SIGNOFF PARTIAL
 ====== ======== ====================================================== =======================================
 
 Bench figures come from the CI run of commit 5859076 (``signoff run
 signoff/ojai_vmw.toml --only lock,design,bench,coverage,mutants``):
 hit_per_kcycle 1000, hit_latency_cycles 5, miss_rate_pct 88, all ten runs
 passing, lines 98.5% and branches 98.4% covered, 26 of 30 and 19 of 20
-mutants caught. That CI run took 34.6 minutes from a clean clone.
+mutants caught. That CI run took 34.6 minutes from a clean clone. A later CI trial of
+commit 1b888a4 (clean clone, empty HOME, ``.ci/run``) passed every step in
+60.2 minutes, beside sign-off runs A4 and B5 on the same machine.
 
 2 Records
 =========
@@ -61,7 +63,7 @@ mutants caught. That CI run took 34.6 minutes from a clean clone.
 - run_verif.rst: coverage and mutants (V1, V2).
 - run_signoff.rst: the ring in the row, repair on the routed layout, B0, and
   the sign-off runs (R4, R5, B0, S1, A1 to A4, B1 to B4).
-- signoff_a3.txt to signoff_b4.txt: each run's console output;
+- signoff_a3.txt to signoff_b5.txt: each run's console output;
   signoff_a3_paths.txt and signoff_b3_paths.txt: the worst path of each
   group per mode and corner.
 - clock_report_a0.txt, clock_report_b0.txt: the project's clock report on

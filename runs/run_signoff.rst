@@ -143,7 +143,7 @@ B3     B0        lock, design, bench, crossings, routing,      11 passed, none f
                  corners, parasitics, slack, electrical,
                  macros, goals, with ``--record``, -j 2        (runs/signoff_b3.txt)
 B4     B0        drc, -j 4                                     passed (runs/signoff_b4.txt)
-B5     B0        power, ir, gatesim, -j 4                      running
+B5     B0        power, ir, gatesim, -j 4                      3 passed (runs/signoff_b5.txt)
 ====== ========= ============================================= ========================================
 
 3.1 Run A3
@@ -241,5 +241,6 @@ slack +3.2 ps at FF. B4 passed drc on the same 128 windows as A3, with
 87,990 markers in the 14 rules that are not judged.
 
 B0 keeps A0's RTL and bench, so coverage and mutants, which judge the RTL,
-were not run again for it. B5 runs power, IR drop and gate simulation on B0; it was still running at this commit. rtl was not run on B0: equiv proves its netlist equal to the synthesized one (B2).
+were not run again for it. B5 passed power (165.18 mW at TT, against A0's 161.83), IR drop (VDD 1.34%,
+VSS 1.47%) and gate simulation (20 runs) on B0. rtl was not run on B0: equiv proves its netlist equal to the synthesized one (B2).
 
