@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : timing repair rounds on the routed layout
+# eco.tcl : clock leaves and timing repair rounds on the routed layout
 # ============================================================================
 
 source flow/config.tcl
@@ -15,10 +15,166 @@ lassign [split $signal_layers -] bottom_layer top_layer
 set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 
 # ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# The tree builder sizes its leaves on estimated wires. On routed wires a
+# long leaf can give its far registers more clock-pin slew than sign-off
+# allows (60 ps at TT). Such a leaf's buffer is cloned: the loads are split
+# at the median along the longer side of their box, the clone takes the far
+# half from the same parent net, and each buffer stands at the centre of its
+# half, so the leaf keeps its depth in the tree.
+
+# Clock-pin slew in ps at SS above which a leaf is split. On the long
+# leaves that reach the limit, wire resistance sets the slew and TT reads
+# 0.9 of SS, so 62 ps at SS keeps TT near 56 ps.
+set eco_clock_pin_slew 62.0
+
+# Register and macro clock pins with their worst slew over the loaded corners
+proc clock_sink_slews {} {
+  set result {}
+  foreach pin [all_registers -clock_pins] {
+    lappend result [list [get_full_name $pin] [get_property $pin slew_max]]
+  }
+  return $result
+}
+
+# Leaf nets with a clock pin over the limit
+proc slow_clock_leaves {slew_limit} {
+  set nets {}
+  foreach entry [clock_sink_slews] {
+    lassign $entry pin_name slew
+    if {$slew <= $slew_limit} continue
+    set name [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+    if {$name ni $nets} {
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
+# Splits one leaf; returns the names of the nets whose pins changed and of
+# the two buffers, which are to be legalised.
+proc split_clock_leaf {net} {
+  set block [ord::get_db_block]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set leaf_buffer [$driver getInst]
+  set master [$leaf_buffer getMaster]
+  if {![string match BUF* [$master getName]] || [llength $loads] < 2} {
+    puts "clock leaf [$net getName]: driven by [$leaf_buffer getName], left as it is"
+    return {{} {}}
+  }
+
+  # Loads in order along the longer side of their box
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 0 : 1}]
+  set order {}
+  foreach iterm $loads {
+    lappend order [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set order [lsort -integer -index 0 $order]
+  set half  [expr {[llength $order] / 2}]
+  set near  [lrange $order 0 [expr {$half - 1}]]
+  set far   [lrange $order $half end]
+
+  # The clone, on the leaf buffer's own input net
+  set input_net [[$leaf_buffer findITerm A] getNet]
+  set leaf_name [$net getName]
+  set new_net   [odb::dbNet_create $block ${leaf_name}_split]
+  $new_net setSigType CLOCK
+  set clone [odb::dbInst_create $block $master [$leaf_buffer getName]_split]
+  [$clone findITerm A] connect $input_net
+  [$clone findITerm Y] connect $new_net
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+
+  # Each buffer at the centre of its half
+  foreach {inst group} [list $leaf_buffer $near $clone $far] {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign [[[lindex $entry 1] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $group]
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+  }
+  puts "clock leaf $leaf_name: [llength $near] loads stay on [$leaf_buffer getName],\
+    [llength $far] move to [$clone getName]"
+  return [list [list $leaf_name [$new_net getName] [$input_net getName]] \
+               [list [$leaf_buffer getName] [$clone getName]]]
+}
+
+# Splits every slow leaf, legalises the buffers with all other cells held,
+# and routes the changed nets again.
+proc mend_clock_leaves {slew_limit route_args} {
+  set block [ord::get_db_block]
+  set leaves [slow_clock_leaves $slew_limit]
+  puts "clock leaves with a register or macro clock pin over $slew_limit ps: [llength $leaves]"
+  if {[llength $leaves] == 0} {
+    return
+  }
+  global_route -start_incremental
+  set nets {}
+  set moved {}
+  foreach name $leaves {
+    lassign [split_clock_leaf [$block findNet $name]] leaf_nets leaf_buffers
+    lappend nets {*}$leaf_nets
+    lappend moved {*}$leaf_buffers
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+
+# ----------------------------------------------------------------------------
 # Start
 # ----------------------------------------------------------------------------
 
 extract_parasitics -for_timing {*}$extract_args
+set worst_pin [lindex [lsort -real -decreasing -index 1 [clock_sink_slews]] 0]
+puts "worst register or macro clock-pin slew: [lindex $worst_pin 1] ps at [lindex $worst_pin 0]"
+mend_clock_leaves $eco_clock_pin_slew $route_args
+extract_parasitics -for_timing {*}$extract_args
+set worst_pin [lindex [lsort -real -decreasing -index 1 [clock_sink_slews]] 0]
+puts "worst register or macro clock-pin slew after the clock leaves: [lindex $worst_pin 1] ps at [lindex $worst_pin 0]"
 puts "eco round 0, period of clk_core [get_property [get_clocks clk_core] period] ps:"
 report_clock_slack
 
