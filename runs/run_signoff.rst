@@ -1,5 +1,5 @@
 =============================================
-Routed layouts and sign-off runs (R4 to B0)
+Routed layouts and sign-off runs (R4 to R6)
 =============================================
 
 1 Layouts
@@ -69,7 +69,8 @@ Round               clk_core     Hold core    Changes
 3                   +5.4 ps      +3.6 ps      none
 =================== ============ ============ ===========================
 
-Both revisions have 121,161 cells (8,905 taps), 13.4% SLVT, and no router
+Both revisions have 122,161 cells (113,236 placed cells, 8,905 taps and 20
+macros), 13.4% SLVT, and no router
 marker after repair.
 
 2 Sign-off runs
@@ -244,3 +245,43 @@ B0 keeps A0's RTL and bench, so coverage and mutants, which judge the RTL,
 were not run again for it. B5 passed power (165.18 mW at TT, against A0's 161.83), IR drop (VDD 1.34%,
 VSS 1.47%) and gate simulation (20 runs) on B0. rtl was not run on B0: equiv proves its netlist equal to the synthesized one (B2).
 
+
+4 Layout R6: split clock leaf
+=============================
+
+A4's slow clock pins all hung on one leaf of clk_noc behind the clock gate of
+the AXI read queue's entry 3. Its BUFx12f drove 23 registers spread over
+69 um of the south edge (x = 189 to 258 um, y = 1 to 7 um), with 103.8 um of
+wire and 22.8 fF of wire load. The slew rose with the distance from the
+buffer, to 73.1 ps at SS and 65.9 ps at TT at the east end, while the FF
+reading (63.5 ps) showed that the wire's resistance, not the buffer, set it.
+
+The eco stage (flow/eco.tcl, commit 713d4df) now splits each routed leaf
+with a register or macro clock pin over 62 ps at SS before its repair
+rounds. The leaf buffer is cloned on its own parent net, the loads are split
+at the median along the longer side of their box, and each buffer is placed
+at the centre of its half. The two buffers are legalized with every other
+cell held, and the three nets whose pins changed are routed again. The
+threshold at SS keeps TT near 56 ps on such wire-bound leaves. Only this
+leaf was over it (11 loads stay, 12 move to the clone). A trial of the
+layout tool's repair_clock_tree with a 62 ps slew target on the same routed
+layout undid its own round (clk_core setup -57.1 ps) and was dropped.
+
+The table gives the project's clock report (make clock-report, with the
+views' SPEF) at the register clock pins, in the functional mode:
+
+=================================== ============ ============
+Figure                              R5           R6
+=================================== ============ ============
+worst clock-pin slew, TT, clk_noc   65.9 ps      41.7 ps
+worst clock-pin slew, TT, clk_core  43.3 ps      43.3 ps
+register pins over 60 ps at TT      8            0
+eco result, clk_core / clk_noc      +5.9 / +11.2 +5.8 / +11.1
+eco hold, clk_core / clk_noc        +3.7 / +5.8  +3.7 / +3.6
+B0 eco result, clk_core             +5.4         +5.6
+=================================== ============ ============
+
+Slack is by the layout tool's timer at SS (setup) and FF (hold). R6 has
+113,236 placed cells (13.6% SLVT), 8,905 taps and 20 macros in A0, and two
+more cells in B0. make clock-report and make clock-report-b0 pass in both
+modes at SS, TT and FF (runs/clock_report_a0.txt, runs/clock_report_b0.txt).

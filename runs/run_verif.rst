@@ -83,8 +83,9 @@ passed at 15 and 18. The RTL passed at every delay.
 Survivors
 =========
 
-The four survivors over all modules are listed below. Each was judged by
-reading the RTL, not by a proof.
+The four survivors over all modules and the one of the control draw are
+listed below. Each was judged by reading the RTL and the mutated netlist, not
+by a proof.
 
 ================================ ==================================================
 Mutant                           Why no output changes
@@ -97,6 +98,9 @@ R FIFO pointer sync reset value  ``rq_full`` can differ for one cycle, while
                                  ``noc_up`` is low and masks it
 flush branch, entry load         the flushed context answers MEMORY_ERROR, whose
                                  payload is forced to 0
+root branch, entry load          the context answers NO_DIRECTORY, whose payload
+(context 22, match 1016)         is forced to 0, and its next miss loads the
+                                 entry again
 ================================ ==================================================
 
 Owner hold ignored. A cache write takes the edge that ends the cycle in which
@@ -135,8 +139,27 @@ AXI write and no cache update selects a flushed context: the flush clears
 ``aw_a_valid`` and ``aw_stage``, and a context in UPDATE_ISSUE or UPDATE_WAIT is
 not flushed.
 
-The one survivor of the control draw (110, a constant in the ROOT branch of
-``entry_d``) was not studied.
+Root branch, entry load. In the mutated netlist the inverted constant is the
+0 that ``ent_ld_zero`` keeps in the ROOT branch of context 22 alone, not
+``LVL_ROOT`` in the comparison. When that context's root read finds no valid
+root entry, the mutant clears ``entry_q`` to 0 in place of keeping it, on a
+READ or a WRITE, and the context ends in DONE with ST_NO_DIRECTORY. From
+there the entry is read only by the completion, whose payload is 0 for that
+status, and every later state of the context follows a new miss, which loads
+the entry from the return beat. The update and write fields read the entry
+only in their own states. A private copy of the bench kept a signature of
+every output port in every cycle, valid or not, and added a run in which all
+32 contexts, context 22 among them, end NO_DIRECTORY holding a non-zero
+entry. The mutant fired in that run (context 22 held its old entry for 8
+cycles on the RTL and for none on the mutant), and the signatures of all 11
+runs were equal on the RTL and on the mutant. A mutant that compares the
+level with LVL_DIR instead, which the description also fits, is caught by
+the range run, whose walks that find no directory or no leaf follow a
+mapped walk on the same context; the scoreboard then sees the stale payload::
+
+    CHECK FAILED: response tag 43 index 0 UNMAPPED payload 0000000002af0001 ... READ vol 6 lba 00000200 zero 0, allowed: UNMAPPED 0000000000000000
+
+The probe bench was not committed, because it catches no mutant.
 
 Open: the interface says a configuration write waits with ``req_ready`` low.
 The RTL does so for volume writes but not for free-ring pushes, and the check
