@@ -18,9 +18,14 @@ R1     25d9929  detailed route --           --           -3.0 ps       0        
 R2     25d9929  detailed route -12.1        +0.5         +4.9 / +1.7   0          0         108,165 / 69%
 R3     25d9929  global route   -438 before  --           --            failed     --        --
                                repair                                  (GRT-0232)
-R4     f5c795b  repair         +12.9        +11.4        +3.1 / +3.2   0          0         121,161 / 70%
-R5     5859076  repair (A0)    +5.9         +11.2        +3.7 / +5.8   0          0         121,161 / 70%
-B0     5859076  repair at      +5.4         +11.2        +3.6 / +5.8   0          0         121,161 / 70%
+R4     f5c795b  repair         +12.9        +11.4        +3.1 / +3.2   0          0         not kept / 70%
+R5     5859076  repair (A0)    +5.9         +11.2        +3.7 / +5.8   0          0         122,161 / 70%
+B0     5859076  repair at      +5.4         +11.2        +3.6 / +5.8   0          0         not kept / 70%
+                1.12 GHz
+R6     713d4df  repair (A0),   +5.8         +11.1        +3.7 / +3.6   0          0         122,161 / 70%
+                split clock
+                leaf
+B0     713d4df  repair at      +5.6         +11.1        +3.5 / +3.6   0          0         122,163 / 70%
                 1.12 GHz
 ====== ======== ============== ============ ============ ============= ========== ========= ===============
 

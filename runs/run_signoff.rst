@@ -69,9 +69,9 @@ Round               clk_core     Hold core    Changes
 3                   +5.4 ps      +3.6 ps      none
 =================== ============ ============ ===========================
 
-Both revisions have 122,161 cells (113,236 placed cells, 8,905 taps and 20
-macros), 13.4% SLVT, and no router
-marker after repair.
+A0 has 122,161 cells (113,236 placed cells by A3's placement check, 8,905
+taps and 20 macros) and 13.4% SLVT. Neither revision has a router marker
+after repair.
 
 2 Sign-off runs
 ===============
