@@ -165,6 +165,15 @@ port budgets count from the mean arrival, and setup and hold are repaired at the
 corners with 5 ps of hold margin. The macros ask 50 ps of hold on every input, so most hold
 buffers sit on macro inputs and on the scan paths between neighbouring flops.
 
+The tree builder sizes its leaves on estimated wires. On the routed wires a long leaf can
+give its far registers more than the kit's 60 ps of clock-pin slew at TT, as one leaf of
+``clk_noc`` along the south edge did (65.9 ps). The repair stage on the routed layout
+therefore splits every leaf with a register or macro clock pin over 62 ps at SS. Its buffer
+is cloned on the same parent net, the loads are divided at the median along the longer side
+of their box, each buffer is placed at the centre of its half, and the changed nets are
+routed again. The leaf keeps its depth in the tree. On ``clk_noc`` the split took the latest register
+arrival at SS from 267.3 to 262.9 ps.
+
 9 Routing
 =========
 

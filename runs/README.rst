@@ -50,15 +50,17 @@ B2     R5, B0   layout and logic checks; stopped for memory            the check
 B3     R5, B0   bench, routing, timing and goals                       11 passed, SIGNOFF PARTIAL
 B4     R5, B0   drc                                                    passed
 B5     R5, B0   power, ir, gatesim                                     3 passed, SIGNOFF PARTIAL
+A5     R6       whole run, with ``--record``                           28 passed, SIGNOFF PASS
+B6     R6, B0   all but coverage, mutants, clocks, sdc, constrained,   running when recorded; the checks that
+                exceptions                                             had ended passed
 ====== ======== ====================================================== =======================================
 
-Bench figures come from the CI run of commit 5859076 (``signoff run
-signoff/ojai_vmw.toml --only lock,design,bench,coverage,mutants``):
-hit_per_kcycle 1000, hit_latency_cycles 5, miss_rate_pct 88, all ten runs
-passing, lines 98.5% and branches 98.4% covered, 26 of 30 and 19 of 20
-mutants caught. That CI run took 34.6 minutes from a clean clone. A later CI trial of
-commit 1b888a4 (clean clone, empty HOME, ``.ci/run``) passed every step in
-60.2 minutes, beside sign-off runs A4 and B5 on the same machine.
+Bench figures come from run A5: hit_per_kcycle 1000, hit_latency_cycles 5,
+miss_rate_pct 88, all ten runs passing, lines 98.5% and branches 98.4%
+covered, 26 of 30 and 19 of 20 mutants caught; CI gives the same figures
+(``signoff run signoff/ojai_vmw.toml --only lock,design,bench,coverage,mutants``).
+A CI trial of commit 0829393 (clean clone, empty HOME, ``.ci/run``) passed
+every step in 55.4 minutes, beside runs A5 and B6 on the same machine.
 
 2 Records
 =========
@@ -66,13 +68,16 @@ commit 1b888a4 (clean clone, empty HOME, ``.ci/run``) passed every step in
 - run_size.rst: the size decision (S96, S32).
 - run_route.rst: the first routed layouts (R1, R2, R3).
 - run_verif.rst: coverage and mutants (V1, V2).
-- run_signoff.rst: the ring in the row, repair on the routed layout, B0, and
-  the sign-off runs (R4, R5, B0, S1, A1 to A4, B1 to B4).
-- signoff_a3.txt to signoff_b5.txt: each run's console output;
-  signoff_a3_paths.txt and signoff_b3_paths.txt: the worst path of each
-  group per mode and corner.
+- run_signoff.rst: the ring in the row, repair on the routed layout, B0, the
+  split clock leaf, and the sign-off runs (R4 to R6, S1, A1 to A5, B1 to
+  B6).
+- signoff_a3.txt to signoff_b5.txt and signoff_a5.txt: each run's console
+  output; signoff_a3_paths.txt, signoff_b3_paths.txt, signoff_a5_paths.txt
+  and signoff_b6_paths.txt: the worst path of each group per mode and
+  corner.
 - clock_report_a0.txt, clock_report_b0.txt: the project's clock report on
   the final layouts.
-- signoff.csv: the figures of runs A3 and B3, written by ``--record``.
-- layout_a0.png: the routed block of revision A0 (R5); layout.png: the placed
+- signoff.csv: the figures of runs A5 (A0) and B3 (B0), written by
+  ``--record``.
+- layout_a0.png: the routed block of revision A0 (R6); layout.png: the placed
   block of run R2, each unit in its own colour.

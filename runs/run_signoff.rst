@@ -276,6 +276,9 @@ Figure                              R5           R6
 worst clock-pin slew, TT, clk_noc   65.9 ps      41.7 ps
 worst clock-pin slew, TT, clk_core  43.3 ps      43.3 ps
 register pins over 60 ps at TT      8            0
+clk_noc skew at SS                  25.7 ps      21.3 ps
+clk_noc port registers at SS,       19.1 ps      14.5 ps
+largest distance from the mean
 eco result, clk_core / clk_noc      +5.9 / +11.2 +5.8 / +11.1
 eco hold, clk_core / clk_noc        +3.7 / +5.8  +3.7 / +3.6
 B0 eco result, clk_core             +5.4         +5.6
@@ -285,3 +288,59 @@ Slack is by the layout tool's timer at SS (setup) and FF (hold). R6 has
 113,236 placed cells (13.6% SLVT), 8,905 taps and 20 macros in A0, and two
 more cells in B0. make clock-report and make clock-report-b0 pass in both
 modes at SS, TT and FF (runs/clock_report_a0.txt, runs/clock_report_b0.txt).
+
+5 Whole run A5 and run B6 on R6
+===============================
+
+A5 is the first whole sign-off run on a final layout:
+``signoff run signoff/ojai_vmw.toml --record -j 4`` on revision A0 (layout
+R6, commit 713d4df), in a separate checkout of that commit with copies of
+its synthesized netlist, DEF and GDS. It took 4 hours 7 minutes (14,845 s) (runs/signoff_a5.txt).
+Its verdict is ``SIGNOFF PASS``: 28 checks passed, and frozen, antenna,
+rebuilt, levels, faults and record had nothing to judge. Revision A0 is
+signed off at 1.08 GHz.
+
+The clocks check passed all 16 items. The worst register clock pin sees
+43.0 ps of slew at TT (u_axi.u_arq.g_entry[1], limit 60 ps; 65.7 ps in A4),
+and the port registers lie within 15.4 ps (clk_noc, limit 40 ps) and
+22.0 ps (clk_core, limit 46.3 ps) of the mean arrival at every corner. The
+other figures are those of A3 within a few tenths of a percent: power
+161.83 mW at TT, IR drop 1.31% on VDD and 1.44% on VSS, 26 of 30 and 19 of
+20 mutants caught with the same five survivors, lines 98.5% and branches
+98.4% covered, and 88,038 DRC markers in the 14 rules that are not judged,
+on 128 windows. ``--record`` wrote the figures to
+runs/signoff.csv, whose B0 rows are still those of B3 on R5.
+
+Its worst slack by the sign-off timer, in ps (runs/signoff_a5_paths.txt),
+against A3 on R5:
+
+============== ============= ============= ============= =============
+Corner         A3 setup      A3 hold       A5 setup      A5 hold
+============== ============= ============= ============= =============
+func SS        +16.2, +3.5   +9.6, +20.5   +16.2, +3.5   +9.6, +17.8
+func TT        +127, +95     +8.9, +10.1   +125, +96     +8.8, +10.1
+func FF        +172, +146    +3.1, +5.7    +172, +146    +3.1, +4.6
+============== ============= ============= ============= =============
+
+(clk_core first, clk_noc second.) The split leaf brought the read queue's
+entry 3 a few picoseconds earlier, so clk_noc's hold from that entry's scan
+output into entry 1 fell from +5.7 to +4.6 ps at FF, and its worst hold at SS
+(+17.8 ps) now runs from that entry to an ``axi_awaddr`` register. The tightest setup path is still ``axi_wready``
+into the write channel's clock gate (+3.5 ps at SS).
+
+B6 ran B0's checks on R6 with two jobs, beside A5, after two starts that
+its memory guard stopped while both runs had their timing sessions open.
+Its command was ``signoff run signoff/ojai_vmw_b0.toml --only`` with every
+check but coverage, mutants (which judge the RTL that B0 shares with A0)
+and the audit's four. When these records were written it had passed lock,
+size, design, structure, equiv, frozen, grid, placement, lvs, crossings,
+bench, electrical, parasitics, slack and power, and routing, drc, ir,
+gatesim, rtl, macros and goals had not ended. Its worst slack, in ps
+(runs/signoff_b6_paths.txt), against B3 on R5:
+
+============== ============= ============= ============= =============
+Corner         B3 setup      B3 hold       B6 setup      B6 hold
+============== ============= ============= ============= =============
+func SS        +8.7, +3.5    +9.6, +20.5   +9.0, +3.5    +9.6, +17.8
+func FF        +159, +146    +3.2, +5.7    +160, +146    +2.9, +4.6
+============== ============= ============= ============= =============

@@ -161,6 +161,7 @@ mapped walk on the same context; the scoreboard then sees the stale payload::
 
 The probe bench was not committed, because it catches no mutant.
 
-Open: the interface says a configuration write waits with ``req_ready`` low.
-The RTL does so for volume writes but not for free-ring pushes, and the check
-covers volume writes only.
+The bench checks that a volume write waits with ``req_ready`` low until
+every earlier request has returned. A free-ring push takes effect at once,
+as the interface's table of meeting requests states, and the mixed-traffic
+phases push extents while writes are in flight.
