@@ -51,8 +51,10 @@ B3     R5, B0   bench, routing, timing and goals                       11 passed
 B4     R5, B0   drc                                                    passed
 B5     R5, B0   power, ir, gatesim                                     3 passed, SIGNOFF PARTIAL
 A5     R6       whole run, with ``--record``                           28 passed, SIGNOFF PASS
-B6     R6, B0   all but coverage, mutants, clocks, sdc, constrained,   running when recorded; the checks that
-                exceptions                                             had ended passed
+B6     R6, B0   all but coverage, mutants, clocks, sdc, constrained,   stopped before routing, drc, gatesim,
+                exceptions                                             rtl, goals; 18 checks had passed
+B7     R6, B0   lock, design, bench, slack, routing, drc, gatesim,     running when recorded
+                rtl, goals
 ====== ======== ====================================================== =======================================
 
 Bench figures come from run A5: hit_per_kcycle 1000, hit_latency_cycles 5,
@@ -71,7 +73,7 @@ every step in 55.4 minutes, beside runs A5 and B6 on the same machine.
 - run_signoff.rst: the ring in the row, repair on the routed layout, B0, the
   split clock leaf, and the sign-off runs (R4 to R6, S1, A1 to A5, B1 to
   B6).
-- signoff_a3.txt to signoff_b5.txt and signoff_a5.txt: each run's console
+- signoff_a3.txt to signoff_b6.txt: each run's console
   output; signoff_a3_paths.txt, signoff_b3_paths.txt, signoff_a5_paths.txt
   and signoff_b6_paths.txt: the worst path of each group per mode and
   corner.

@@ -332,10 +332,12 @@ B6 ran B0's checks on R6 with two jobs, beside A5, after two starts that
 its memory guard stopped while both runs had their timing sessions open.
 Its command was ``signoff run signoff/ojai_vmw_b0.toml --only`` with every
 check but coverage, mutants (which judge the RTL that B0 shares with A0)
-and the audit's four. When these records were written it had passed lock,
-size, design, structure, equiv, frozen, grid, placement, lvs, crossings,
-bench, electrical, parasitics, slack and power, and routing, drc, ir,
-gatesim, rtl, macros and goals had not ended. Its worst slack, in ps
+and the audit's four. It passed lock, size, design, structure, equiv,
+frozen, grid, placement, lvs, crossings, bench, electrical, parasitics,
+slack, corners, power, macros and ir (VDD 1.34%, VSS 1.47%), and was then
+stopped, once A5 had ended, so that routing, drc, gatesim, rtl and goals
+could run with six jobs as run B7 (``--only
+lock,design,bench,slack,routing,drc,gatesim,rtl,goals -j 6``). Its worst slack, in ps
 (runs/signoff_b6_paths.txt), against B3 on R5:
 
 ============== ============= ============= ============= =============
