@@ -53,7 +53,7 @@ B5     R5, B0   power, ir, gatesim                                     3 passed,
 A5     R6       whole run, with ``--record``                           28 passed, SIGNOFF PASS
 B6     R6, B0   all but coverage, mutants, clocks, sdc, constrained,   stopped before routing, drc, gatesim,
                 exceptions                                             rtl, goals; 18 checks had passed
-B7     R6, B0   lock, design, bench, slack, routing, drc, gatesim,     running when recorded
+B7     R6, B0   lock, design, bench, slack, routing, drc, gatesim,     9 passed, SIGNOFF PARTIAL
                 rtl, goals
 ====== ======== ====================================================== =======================================
 
@@ -72,8 +72,8 @@ every step in 55.4 minutes, beside runs A5 and B6 on the same machine.
 - run_verif.rst: coverage and mutants (V1, V2).
 - run_signoff.rst: the ring in the row, repair on the routed layout, B0, the
   split clock leaf, and the sign-off runs (R4 to R6, S1, A1 to A5, B1 to
-  B6).
-- signoff_a3.txt to signoff_b6.txt: each run's console
+  B7).
+- signoff_a3.txt to signoff_b7.txt: each run's console
   output; signoff_a3_paths.txt, signoff_b3_paths.txt, signoff_a5_paths.txt
   and signoff_b6_paths.txt: the worst path of each group per mode and
   corner.

@@ -337,7 +337,11 @@ frozen, grid, placement, lvs, crossings, bench, electrical, parasitics,
 slack, corners, power, macros and ir (VDD 1.34%, VSS 1.47%), and was then
 stopped, once A5 had ended, so that routing, drc, gatesim, rtl and goals
 could run with six jobs as run B7 (``--only
-lock,design,bench,slack,routing,drc,gatesim,rtl,goals -j 6``). Its worst slack, in ps
+lock,design,bench,slack,routing,drc,gatesim,rtl,goals -j 6``, 74 minutes,
+runs/signoff_b7.txt). B7 passed all nine: routing, drc (128 windows, 87,975
+markers in the 14 rules that are not judged), gatesim (20 runs), rtl (the
+same 984 compare points on random cycles as A0) and goals, B0's period goal
+of at most 0.8929 ns among them. Its slack figures equal B6's. Its worst slack, in ps
 (runs/signoff_b6_paths.txt), against B3 on R5:
 
 ============== ============= ============= ============= =============
