@@ -20,7 +20,7 @@ export THREADS
 
 .PHONY: all synth floorplan place cts groute route eco final views check-floorplan check-cases clean FORCE
 .PHONY: b0 layout-check
-.PHONY: lint xcheck formal unit bench mutants ci-bench early eqcheck scan-sim clock-report picture signoff ci
+.PHONY: lint xcheck formal formal-cases reset-start unit bench mutants ci-bench early eqcheck scan-sim clock-report picture picture-place signoff ci
 all: place
 
 # ----------------------------------------------------------------------------
@@ -109,6 +109,14 @@ $(FINAL_GDS): $(FINAL_DB) scripts/gds_merge.py
 
 $(FINAL_PNG): $(FINAL_DB) scripts/picture.tcl
 	$(PICTURE_RUN) $(FINAL_DEF) $@ $(@D)/picture.log
+
+# The placed block, before the clock tree, each unit's cells in a colour
+PLACE_PNG := $(BUILD)/place/ojai_vmw_units.png
+picture-place: $(PLACE_PNG)
+$(PLACE_PNG): $(BUILD)/place/place.odb scripts/picture_units.py
+	$(KLAYOUT_PYTHON) scripts/picture_units.py --def $(BUILD)/place/place.def \
+	  $(addprefix --lef ,$(KIT_LEFS)) -o $@ > $(@D)/picture_units.txt
+	cat $(@D)/picture_units.txt
 
 # ----------------------------------------------------------------------------
 # Revision B0
@@ -226,6 +234,15 @@ formal:
 	@mkdir -p $(BUILD)/formal
 	cd formal && $(SBY) -f --prefix $(abspath $(BUILD))/formal/range_check range_check.sby
 
+# The reset run from random, all-zero and all-one start states in poppy; the
+# bad case under tests/cases/reset_start must fail it.
+reset-start:
+	THREADS=$(THREADS) scripts/reset_start.sh $(abspath $(BUILD))/reset_start
+
+# Each bad range check under tests/cases/range_check must fail both proofs.
+formal-cases:
+	SBY=$(SBY) scripts/formal_cases.sh $(abspath $(BUILD))/formal_cases
+
 unit:
 	BUILD_DIR=$(BUILD)/unit_axi tests/unit/run_axi.sh
 	tests/unit/run_walk.sh $(abspath $(BUILD))/unit_walk
@@ -306,7 +323,7 @@ signoff:
 # ----------------------------------------------------------------------------
 
 # Each step with the step it needs
-CI_STEPS := lint xcheck formal unit ci-bench synth floorplan:synth place:floorplan \
+CI_STEPS := lint xcheck formal formal-cases reset-start unit ci-bench synth floorplan:synth place:floorplan \
             check-floorplan:floorplan check-cases:floorplan early:place cts:place groute:cts \
             route:groute eco:route layout-check:eco eqcheck:eco
 
@@ -317,5 +334,5 @@ ci:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/final
 	rm -rf $(B0_DIR)
-	rm -rf $(BUILD)/views $(BUILD)/equiv $(BUILD)/lint $(BUILD)/xcheck $(BUILD)/formal $(BUILD)/scan_sim
+	rm -rf $(BUILD)/views $(BUILD)/equiv $(BUILD)/lint $(BUILD)/xcheck $(BUILD)/formal $(BUILD)/formal_cases $(BUILD)/reset_start $(BUILD)/scan_sim
 	rm -rf $(BUILD)/clock_report $(BUILD)/unit_axi $(BUILD)/unit_walk $(BUILD)/unit_lookup

@@ -31,8 +31,9 @@ R6    a reset of one domain corrupts the asynchronous FIFOs  high     request an
                                                                       together; AW issued with its W beat
 R7    the 4-bit generation wraps onto cached words           high     the 16th volume write waits for idle and sweeps the cache         ``+test=config``                          pass, CI
 R8    the zero detector restarts in mid-page after a reset   medium   beats discarded until the next start of page; ORDER_ERROR         ``+test=reset``                           pass, CI
-R9    gated flops miss the synchronous reset                 high     ``vmw_clock_gate`` opens while its reset is asserted              ``+test=reset`` from random start         pass, A3 gatesim
-                                                                                                                                        states (gate-level runs of sign-off)
+R9    gated flops miss the synchronous reset                 high     ``vmw_clock_gate`` opens while its reset is asserted              ``+test=reset`` from random start         pass, CI;
+                                                                                                                                        states: ``make reset-start`` (poppy,      A5 gatesim
+                                                                                                                                        RTL) and the gate-level runs of sign-off
 R10   descriptor and error corner cases                      medium   each outcome in interface section 5                               ``+test=range``, ``+test=alloc``          pass, CI
 R11   port-register skew binds the port budgets              medium   port registers of each clock on their own balanced branches       clock-tree report per corner              pass, 22.0 ps, A4
 R12   thin M6 over the macro row breaks the IR budget        high     M6 strap pairs at most 20 um apart over the row                   sign-off IR drop                          VDD 1.31%, VSS 1.44%, A3

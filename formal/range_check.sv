@@ -65,4 +65,15 @@ module range_check (
     cover (page_known && valid && ({1'b0, lba_page} + {24'b0, length_page} > 33'h0_FFFF_FFFF) && !pass);
   end
 
+  // Invariants that make the proof inductive for k-induction: each stage of
+  // the design holds the 33-bit sum of the request that the shadow holds.
+  always_comb begin
+    if (seq_known) begin
+      assert (u_range.sum_seq == {1'b0, lba_seq} + {24'b0, length_seq});
+    end
+    if (page_known) begin
+      assert (u_range.sum_page == {1'b0, lba_page} + {24'b0, length_page});
+    end
+  end
+
 endmodule

@@ -81,5 +81,9 @@ every step in 55.4 minutes, beside runs A5 and B6 on the same machine.
   the final layouts.
 - signoff.csv: the figures of runs A5 (A0) and B3 (B0), written by
   ``--record``.
-- layout_a0.png: the routed block of revision A0 (R6); layout.png: the placed
-  block of run R2, each unit in its own colour.
+- run_place.rst: cells by unit, placed worst paths and global-route
+  congestion of layout R6.
+- run_formal.rst: the proofs of the range check (F1) and the reset run
+  from random start states (T1).
+- layout_a0.png: the routed block of revision A0 (R6); layout_placed.png:
+  the placed block of R6, each unit in its own colour.
