@@ -55,6 +55,8 @@ B6     R6, B0   all but coverage, mutants, clocks, sdc, constrained,   stopped b
                 exceptions                                             rtl, goals; 18 checks had passed
 B7     R6, B0   lock, design, bench, slack, routing, drc, gatesim,     9 passed, SIGNOFF PARTIAL
                 rtl, goals
+B8     R6, B0   whole run, with ``--record``; stopped in the timing    24 passed; clocks, sdc, constrained,
+                audit                                                  exceptions, goals, record not ended
 ====== ======== ====================================================== =======================================
 
 Bench figures come from run A5: hit_per_kcycle 1000, hit_latency_cycles 5,
@@ -71,11 +73,12 @@ clk_noc +11.1 ps, hold +3.7 and +3.6 ps).
 
 - run_size.rst: the size decision (S96, S32).
 - run_route.rst: the first routed layouts (R1, R2, R3).
-- run_verif.rst: coverage and mutants (V1, V2).
+- run_verif.rst: coverage and mutants (V1, V2, the survivors, and mutant
+  103 at B0's period with trial V3).
 - run_signoff.rst: the ring in the row, repair on the routed layout, B0, the
   split clock leaf, and the sign-off runs (R4 to R6, S1, A1 to A5, B1 to
-  B7).
-- signoff_a3.txt to signoff_b7.txt: each run's console
+  B8).
+- signoff_a3.txt to signoff_b8.txt: each run's console
   output; signoff_a3_paths.txt, signoff_b3_paths.txt, signoff_a5_paths.txt
   and signoff_b6_paths.txt: the worst path of each group per mode and
   corner.

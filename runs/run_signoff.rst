@@ -350,3 +350,33 @@ Corner         B3 setup      B3 hold       B6 setup      B6 hold
 func SS        +8.7, +3.5    +9.6, +20.5   +9.0, +3.5    +9.6, +17.8
 func FF        +159, +146    +3.2, +5.7    +160, +146    +2.9, +4.6
 ============== ============= ============= ============= =============
+
+6 Run B8: a whole run on revision B0
+====================================
+
+B8 is the first whole run on revision B0: ``signoff run
+signoff/ojai_vmw_b0.toml --record -j 4`` on layout R6 (commit 1b0d53c,
+whose layout inputs are those of 713d4df), in a separate checkout with
+copies of the synthesized netlist, A0's and B0's DEF and GDS, and B0's
+design.json (runs/signoff_b8.txt). In 3 hours 34 minutes (12,836 s) it
+passed 24 checks: lock, placement, size, design, structure, grid, frozen,
+lvs, crossings, equiv, bench, parasitics, electrical, slack (36 items, the
+same worst paths and slack as B6: clk_core +9.0 ps and clk_noc +3.5 ps at
+SS, hold +2.9 ps at FF), corners, coverage, power, macros, ir (VDD 1.34%,
+VSS 1.47%), routing, gatesim (20 runs), rtl, drc (128 windows, 87,975
+markers in the 14 rules that are not judged) and mutants (26 of 30 and 18
+of 20; control mutant 103 survived at B0's period, runs/run_verif.rst).
+Rebuilt and antenna had nothing to judge.
+
+The timing audit (clocks, sdc, constrained and exceptions) had not ended
+when the run was stopped, 5 hours 5 minutes after its start. It searches
+from each port bit in turn, one process per mode. Its first pass had
+written 2,070 port entries in each mode; in the second, the functional mode
+had written 847 and the scan-shift mode 961. The functional mode's rate had
+varied from about 20 entries a minute (345 at 4 h 26 min, 743 at 4 h 46
+min) to about 6 (847 at 5 h 3 min), so its end was one to three and a half
+hours away, past the time left in the session. B0 is therefore still not
+signed off, and goals and
+record did not run in B8 (B7 passed goals on the same layout). Every check
+that the command makes but the audit's four has now passed on B0's R6
+layout in one run.

@@ -165,3 +165,37 @@ The bench checks that a volume write waits with ``req_ready`` low until
 every earlier request has returned. A free-ring push takes effect at once,
 as the interface's table of meeting requests states, and the mixed-traffic
 phases push extents while writes are in flight.
+
+Run B8: a control mutant at B0's period
+=======================================
+
+Run B8 (the whole run on revision B0, runs/run_signoff.rst section 6) drew
+the same mutants as A5 and caught 26 of 30 and 18 of 20. The new survivor
+is control mutant 103::
+
+    survivor 103 (control): rtl/vmw_match.sv:1067: 'level_q[c] != LVL_LEAF'
+    stuck at 1 in 'if (al_clear) begin', in the logic of u_walk.u_match.node_d
+
+The condition is stuck in the node register's logic only, so a context that
+restarts at the leaf level keeps its level but loads the root node: it then
+reads its leaf entry from the root page, and a WRITE writes the new extent
+there. A5 caught it at A0's period, and so did the CI trial of commit
+73da570 (in the reset run); B8, at B0's period (``+period_ns=0.8929``), did
+not. The mutant is not equivalent: in
+poppy, from four-state start values, the alloc run fails on it at both
+periods (``write of 0000000000000002 at 0010000110, outside every directory
+and leaf``, at 24.8 us at B0's period). A probe in a copy of the RTL (not
+committed) showed that run restarting four contexts at the leaf level by
+25.5 us at B0's period in poppy. The sign-off command runs the bench in
+Verilator with random start values (``+verilator+rand+reset+1``), where the
+restarts that follow depend on the clock ratio and on those values.
+
+Trial V3 added a directed case to the alloc run: four cached lines, then
+twelve first writes, three to each line back to back. In poppy it made eight
+leaf-level restarts at both periods. ``signoff run signoff/ojai_vmw_b0.toml
+--only lock,design,bench,mutants`` then caught mutant 103, but at 76.5 us,
+in later writes of the same run, not in the new case, and mutant 25
+(``'idx == 7'(c)' stuck at 1`` in ``done_hot``), caught before, survived, so
+25 of 30 were caught, below the 26 required. The case was not committed.
+Mutant 103 stays open: the bench has no case that restarts a context at the
+leaf level in every simulator and at both periods.
