@@ -64,7 +64,7 @@ miss_rate_pct 88, all ten runs passing, lines 98.5% and branches 98.4%
 covered, 26 of 30 and 19 of 20 mutants caught; CI gives the same figures
 (``signoff run signoff/ojai_vmw.toml --only lock,design,bench,coverage,mutants``).
 A CI trial of commit 73da570 (clean clone, empty HOME, ``.ci/run``) passed
-every step in 53.0 minutes, beside run B8 on the same machine; its repair
+all 19 steps in 53.0 minutes, beside run B8 on the same machine; its repair
 stage gave the same slack as the build of layout R6 (clk_core +5.8 ps,
 clk_noc +11.1 ps, hold +3.7 and +3.6 ps).
 
