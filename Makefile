@@ -19,7 +19,7 @@ export FLOW_SDC := $(FLOW_SDC_FILE)
 export THREADS
 
 .PHONY: all synth floorplan place cts groute route eco final views check-floorplan check-cases clean FORCE
-.PHONY: b0 layout-check
+.PHONY: b0 layout-check eco-changes-cases frozen-check b0-rounds
 .PHONY: lint xcheck formal formal-cases reset-start unit bench mutants ci-bench early eqcheck scan-sim clock-report picture picture-place signoff ci
 all: place
 
@@ -122,14 +122,22 @@ $(PLACE_PNG): $(BUILD)/place/place.odb scripts/picture_units.py
 # Revision B0
 # ----------------------------------------------------------------------------
 
-# clk_core rises to 1.12 GHz by repair rounds on A0's routed layout, which
-# stays as it is.
+# clk_core rises to 1.12 GHz by timing ECO rounds on A0's routed layout,
+# whose floorplan, macros, pins, power grid and clock tree stay as they are.
+# Each round is a stage of its own (flow/b0_round.tcl): round 1 reads A0's
+# repaired layout, round N round N-1's database. After each round its
+# changes are counted against the round limits (resized and re-Vt cells at
+# most 5% of the instances, added, moved and removed at most 2%), and a
+# round over them is deleted. B0_ROUNDS is the round that is handed over.
 B0_PERIOD := 892.9
+B0_ROUNDS := 1
 B0_DIR    := $(BUILD)/b0
 B0_DB     := $(B0_DIR)/final/final.odb
 B0_DEF    := $(B0_DIR)/final/ojai_vmw.def
 B0_GDS    := $(B0_DIR)/final/ojai_vmw.gds
 B0_PNG    := $(B0_DIR)/final/ojai_vmw.png
+ECO_MAX_SIZE_PCT  := 5
+ECO_MAX_PLACE_PCT := 2
 
 b0: $(B0_GDS) $(B0_PNG) $(B0_DIR)/design.json
 
@@ -140,14 +148,25 @@ $(B0_DIR)/design.json: design.json
 	  [c.update(period_ns=$(B0_PERIOD) / 1000, target_ns=$(B0_PERIOD) / 1000) for c in d["clocks"] if c["port"] == "clk_core"]; \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
 
-$(eval $(call inputs_hash,b0/eco,$(BUILD)/eco/eco.odb flow/eco.tcl $(FLOW_BASE),CORE_PERIOD=$(B0_PERIOD)))
-$(B0_DIR)/eco/eco.odb: $(B0_DIR)/eco/inputs.sha256
-	CORE_PERIOD=$(B0_PERIOD) STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/eco/eco.odb SYNTH_NETLIST=$(SYNTH_NETLIST) \
-	$(PNR_RUN) --log $(@D)/eco.log flow/eco.tcl > /dev/null 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+# round number, database read
+define b0_round
+$(eval $(call inputs_hash,b0/eco$(1),$(2) flow/b0_round.tcl scripts/eco_changes.py $(FLOW_BASE),CORE_PERIOD=$(B0_PERIOD) ECO_ROUND=$(1) LIMITS=$(ECO_MAX_SIZE_PCT)/$(ECO_MAX_PLACE_PCT)))
+$(B0_DIR)/eco$(1)/eco$(1).odb: $(B0_DIR)/eco$(1)/inputs.sha256
+	CORE_PERIOD=$(B0_PERIOD) ECO_ROUND=$(1) STAGE_DIR=$$(@D) STAGE_INPUT=$(2) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	$$(PNR_RUN) --log $$(@D)/eco$(1).log flow/b0_round.tcl > /dev/null 2>&1 || { tail -30 $$(@D)/eco$(1).log; exit 1; }
+	python3 scripts/eco_changes.py $(2:.odb=.def) $$(@D)/eco$(1).def \
+	  --max-size-pct $(ECO_MAX_SIZE_PCT) --max-place-pct $(ECO_MAX_PLACE_PCT) \
+	  --json $$(@D)/changes.json > $$(@D)/changes.txt; status=$$$$?; cat $$(@D)/changes.txt; \
+	  if [ $$$$status -ne 0 ]; then rm -f $$@; exit 1; fi
+endef
 
-$(eval $(call inputs_hash,b0/final,$(B0_DIR)/eco/eco.odb flow/final.tcl $(FLOW_BASE),CORE_PERIOD=$(B0_PERIOD)))
+$(eval $(call b0_round,1,$(BUILD)/eco/eco.odb))
+$(foreach round,$(shell seq 2 $(B0_ROUNDS)),$(eval $(call b0_round,$(round),$(B0_DIR)/eco$(shell expr $(round) - 1)/eco$(shell expr $(round) - 1).odb)))
+B0_ECO_DB := $(B0_DIR)/eco$(B0_ROUNDS)/eco$(B0_ROUNDS).odb
+
+$(eval $(call inputs_hash,b0/final,$(B0_ECO_DB) flow/final.tcl $(FLOW_BASE),CORE_PERIOD=$(B0_PERIOD)))
 $(B0_DB): $(B0_DIR)/final/inputs.sha256
-	CORE_PERIOD=$(B0_PERIOD) STAGE_DIR=$(@D) STAGE_INPUT=$(B0_DIR)/eco/eco.odb SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	CORE_PERIOD=$(B0_PERIOD) STAGE_DIR=$(@D) STAGE_INPUT=$(B0_ECO_DB) SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	$(PNR_RUN) --log $(@D)/final.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(@D)/final.log; exit 1; }
 
 $(B0_GDS): $(B0_DB) scripts/gds_merge.py
@@ -169,6 +188,40 @@ check-cases: $(BUILD)/floorplan/floorplan.odb
 	PNR_RUN="$(PNR_RUN)" sh scripts/check_cases.sh $<
 
 # ----------------------------------------------------------------------------
+# Revision B0: rounds, their checks and the frozen macros
+# ----------------------------------------------------------------------------
+
+# The round-change check must fail on each spoiled copy of round 1's end
+# (tests/cases/eco_changes).
+eco-changes-cases: $(B0_DIR)/eco1/eco1.odb
+	bash scripts/eco_changes_cases.sh $(BUILD)/eco/eco.def $(B0_DIR)/eco1/eco1.def $(B0_DIR)/eco_changes_cases
+
+# B0 keeps A0's macros, each in its place and orientation.
+frozen-check: $(FINAL_DB) $(B0_DB)
+	python3 scripts/eco_changes.py $(FINAL_DEF) $(B0_DEF) --macros-only
+
+# Each round's figures by the sign-off timer (slack and electrical, in a
+# folder of its own), its netlist's equivalence with the RTL and its
+# changes, in one table. Round 0 is A0's final layout at B0's period; each
+# round's layout is its stage's DEF, before filler.
+B0_ROUND_LIST := $(shell seq 1 $(B0_ROUNDS))
+B0_SLACK_RUN   = $(SIGNOFF) run $(SIGNOFF_B0_CONFIG) --only slack,electrical -j $(THREADS)
+b0-rounds: $(FINAL_GDS) $(B0_GDS) $(B0_DIR)/design.json $(foreach round,$(B0_ROUND_LIST),$(B0_DIR)/eco$(round)/eco$(round).odb)
+	@mkdir -p $(B0_DIR)/round0
+	-$(B0_SLACK_RUN) -D b0_def=$(FINAL_DEF) -D b0_gds=$(FINAL_GDS) --out $(B0_DIR)/round0/signoff \
+	  > $(B0_DIR)/round0/signoff.txt 2>&1
+	tail -3 $(B0_DIR)/round0/signoff.txt
+	@for round in $(B0_ROUND_LIST); do \
+	  dir=$(B0_DIR)/eco$$round; \
+	  $(EQUIV_RUN) $$dir/eco$$round.v > $$dir/eqcheck.txt 2>&1; tail -2 $$dir/eqcheck.txt; \
+	  $(B0_SLACK_RUN) -D b0_def=$$dir/eco$$round.def --out $$dir/signoff > $$dir/signoff.txt 2>&1; \
+	  tail -3 $$dir/signoff.txt; \
+	done
+	python3 scripts/eco_round_table.py 0=$(B0_DIR)/round0 \
+	  $(foreach round,$(B0_ROUND_LIST),$(round)=$(B0_DIR)/eco$(round)) > $(B0_DIR)/rounds.rst
+	cat $(B0_DIR)/rounds.rst
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
@@ -178,7 +231,8 @@ check-cases: $(BUILD)/floorplan/floorplan.odb
 # the abstract is the same for both, since B0 keeps A0's pins and outline,
 # and each revision writes its own.
 VIEW_CORNERS  := SS TT FF
-VIEW_NAMES     = $(addprefix $(1)/ojai_vmw,.gds .lef .v .sdc) \
+VIEW_MODES    := func scan_shift
+VIEW_NAMES     = $(addprefix $(1)/ojai_vmw,.gds .lef .v) $(foreach mode,$(VIEW_MODES),$(1)/ojai_vmw_$(mode).sdc) \
                  $(foreach corner,$(VIEW_CORNERS),$(1)/ojai_vmw_$(corner).lib $(1)/ojai_vmw_$(corner).spef)
 
 # views folder, final stage folder, clk_core period in ps
@@ -200,11 +254,17 @@ $(1)/ojai_vmw_%.lib $(1)/ojai_vmw_%.spef: $(2)/final.odb $(1)/run/model.sdc flow
 	$$(PNR_RUN) --log $(1)/run/views_$$*.log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(1)/run/views_$$*.log; exit 1; }
 
-$(1)/ojai_vmw.lef $(1)/ojai_vmw.sdc &: $(2)/final.odb $(SDC_FILES) flow/abstract.tcl flow/config.tcl
+$(1)/ojai_vmw.lef: $(2)/final.odb flow/abstract.tcl flow/config.tcl
 	@mkdir -p $(1)/run
-	CORE_PERIOD=$(3) VIEWS_DIR=$(1) VIEWS_DB=$(2)/final.odb VIEWS_SDC=$(FUNC_SDC) \
+	VIEWS_DIR=$(1) VIEWS_DB=$(2)/final.odb \
 	$$(PNR_RUN) --log $(1)/run/abstract.log flow/abstract.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(1)/run/abstract.log; exit 1; }
+
+$(1)/ojai_vmw_%.sdc: $(2)/final.odb $(SDC_FILES) flow/view_sdc.tcl flow/config.tcl
+	@mkdir -p $(1)/run
+	CORE_PERIOD=$(3) VIEWS_MODE=$$* VIEWS_DIR=$(1) VIEWS_DB=$(2)/final.odb VIEWS_SDC=constraints/$$*.sdc \
+	$$(PNR_RUN) --log $(1)/run/sdc_$$*.log flow/view_sdc.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(1)/run/sdc_$$*.log; exit 1; }
 endef
 
 VIEWS_DIR    := $(BUILD)/views
@@ -213,9 +273,18 @@ A0_PERIOD    := 925.9
 $(eval $(call views_rules,$(VIEWS_DIR),$(FINAL_DIR),$(A0_PERIOD)))
 $(eval $(call views_rules,$(B0_VIEWS_DIR),$(B0_DIR)/final,$(B0_PERIOD)))
 
-.PHONY: views-b0
+.PHONY: views-b0 views-commit
 views: $(call VIEW_NAMES,$(VIEWS_DIR))
 views-b0: $(call VIEW_NAMES,$(B0_VIEWS_DIR))
+
+# The abstract and timing models that chip integration reads are committed
+# under views/; each revision's sign-off run compares them with the ones
+# just built ([[rebuilt]]).
+COMMITTED_VIEWS := ojai_vmw.lef $(foreach corner,$(VIEW_CORNERS),ojai_vmw_$(corner).lib)
+views-commit: views views-b0
+	mkdir -p views/a0 views/b0
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/a0/
+	cp $(addprefix $(B0_VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/b0/
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -304,15 +373,25 @@ early:
 	$(SIGNOFF_RUN) --early $$design --out $(SIGNOFF_DIR)/ojai_vmw.early
 
 # The configuration names the files under build/, so the whole run needs
-# the default build folder.
+# the default build folder. The two revisions' release runs go side by side,
+# each with SIGNOFF_JOBS cores, since each spends most of its time in the
+# single-threaded timing audit; the used memory is sampled every 30 s.
+SIGNOFF_JOBS ?= 2
 signoff:
 	@if [ "$(BUILD)" != build ]; then echo "signoff: $(SIGNOFF_CONFIG) reads build/, so BUILD must be build"; exit 1; fi
 	$(MAKE) clean
-	$(MAKE) final b0
-	@failed=""; \
-	$(SIGNOFF_RUN) || failed="$$failed signoff"; \
-	$(SIGNOFF) run $(SIGNOFF_B0_CONFIG) -j $(THREADS) || failed="$$failed signoff-b0"; \
-	for check in xcheck scan-sim clock-report clock-report-b0 formal; do \
+	$(MAKE) final b0 views views-b0
+	@mkdir -p $(SIGNOFF_DIR)
+	@failed=""; started=$$(date +%s); \
+	( while sleep 30; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done ) > $(SIGNOFF_DIR)/memory.txt & sampler=$$!; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/a0.txt 2>&1 & a0=$$!; \
+	$(SIGNOFF) run $(SIGNOFF_B0_CONFIG) --release -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/b0.txt 2>&1 & b0=$$!; \
+	wait $$a0 || failed="$$failed signoff-a0"; \
+	wait $$b0 || failed="$$failed signoff-b0"; \
+	kill $$sampler; \
+	tail -1 $(SIGNOFF_DIR)/a0.txt; tail -1 $(SIGNOFF_DIR)/b0.txt; \
+	echo "signoff: both runs took $$(( ($$(date +%s) - started) / 60 )) minutes, at most $$(sort -k2 -n $(SIGNOFF_DIR)/memory.txt | tail -1 | cut -d' ' -f2) MB used"; \
+	for check in xcheck scan-sim clock-report clock-report-b0 formal frozen-check eco-changes-cases; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

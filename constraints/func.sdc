@@ -15,8 +15,13 @@ set noc_period  800.0
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_noc  -period $noc_period  [get_ports clk_noc]
 
-# Setup uncertainty: 3% of the period, rounded up to 0.1 ps
-set_clock_uncertainty -setup [expr {ceil(0.3 * $core_period) / 10.0}] [get_clocks clk_core]
+# Setup uncertainty of clk_core: the specification's 27.8 ps, 3% of
+# revision A0's period (925.9 ps) rounded up to 0.1 ps. Revision B0 keeps
+# 27.8 ps at its 892.9 ps period, where 3% would be 26.8 ps: both
+# revisions are judged under the same limits, and the larger margin is the
+# stricter one.
+set core_setup_uncertainty 27.8
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 24.0 [get_clocks clk_noc]
 set_clock_uncertainty -hold  8.0 [all_clocks]
 

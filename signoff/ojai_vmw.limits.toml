@@ -109,3 +109,9 @@ min = 85
 [[goal]]
 figure = "bench_hit_latency_cycles"   # request handshake to response valid, no contention
 max = 6
+
+# Outline fixed at RTL freeze: die of 397.17 x 154.44 um (core 395.01 x 152.28 um, 2.59:1)
+# at 62% starting utilization. Both revisions keep it.
+[[goal]]
+figure = "die_area_um2"
+max = 61339

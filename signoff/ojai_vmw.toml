@@ -21,3 +21,13 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc  = ["constraints/scan_shift.sdc"]
+
+# Hand-off views: the committed abstract and timing models equal those just
+# built (make views)
+[[rebuilt]]
+committed = "views/a0/ojai_vmw.lef"
+built     = "build/views/ojai_vmw.lef"
+
+[[rebuilt]]
+committed = "views/a0/ojai_vmw_*.lib"
+built     = "build/views/ojai_vmw_*.lib"
