@@ -19,8 +19,8 @@ export FLOW_SDC := $(FLOW_SDC_FILE)
 export THREADS
 
 .PHONY: all synth floorplan place cts groute route eco final views check-floorplan check-cases clean FORCE
-.PHONY: b0 layout-check eco-changes-cases frozen-check b0-rounds
-.PHONY: lint xcheck formal formal-cases reset-start unit bench mutants ci-bench early eqcheck scan-sim clock-report picture picture-place signoff ci
+.PHONY: b0 b0-eco eqcheck-b0 layout-check eco-changes-cases frozen-check b0-rounds
+.PHONY: lint xcheck formal formal-cases reset-start unit bench mutants ci-bench early eqcheck scan-sim clock-report picture picture-place picture-units signoff ci
 all: place
 
 # ----------------------------------------------------------------------------
@@ -110,6 +110,14 @@ $(FINAL_GDS): $(FINAL_DB) scripts/gds_merge.py
 $(FINAL_PNG): $(FINAL_DB) scripts/picture.tcl
 	$(PICTURE_RUN) $(FINAL_DEF) $@ $(@D)/picture.log
 
+# The final block of revision A0, each unit's cells in a colour
+FINAL_UNITS_PNG := $(FINAL_DIR)/ojai_vmw_units.png
+picture-units: $(FINAL_UNITS_PNG)
+$(FINAL_UNITS_PNG): $(FINAL_DB) scripts/picture_units.py
+	$(KLAYOUT_PYTHON) scripts/picture_units.py --def $(FINAL_DEF) --width 1200 \
+	  $(addprefix --lef ,$(KIT_LEFS)) -o $@ > $(@D)/picture_units.txt
+	cat $(@D)/picture_units.txt
+
 # The placed block, before the clock tree, each unit's cells in a colour
 PLACE_PNG := $(BUILD)/place/ojai_vmw_units.png
 picture-place: $(PLACE_PNG)
@@ -190,6 +198,12 @@ check-cases: $(BUILD)/floorplan/floorplan.odb
 # ----------------------------------------------------------------------------
 # Revision B0: rounds, their checks and the frozen macros
 # ----------------------------------------------------------------------------
+
+b0-eco: $(B0_ECO_DB)
+
+# The handed-over round's netlist against the RTL
+eqcheck-b0: $(B0_ECO_DB)
+	BUILD=$(BUILD) CONTEXTS=$(CONTEXTS) RTL_FILES="$(RTL_FILES)" $(EQUIV_RUN) $(B0_ECO_DB:.odb=.v)
 
 # The round-change check must fail on each spoiled copy of round 1's end
 # (tests/cases/eco_changes).
@@ -404,7 +418,8 @@ signoff:
 # Each step with the step it needs
 CI_STEPS := lint xcheck formal formal-cases reset-start unit ci-bench synth floorplan:synth place:floorplan \
             check-floorplan:floorplan check-cases:floorplan early:place cts:place groute:cts \
-            route:groute eco:route layout-check:eco eqcheck:eco
+            route:groute eco:route layout-check:eco eqcheck:eco b0-eco:eco eqcheck-b0:b0-eco \
+            eco-changes-cases:b0-eco
 
 ci:
 	@mkdir -p $(BUILD)

@@ -159,6 +159,21 @@ c[6:1]) holds the fields needed only at the response: tag and page index. It
 is written at edge 5 of the miss and read once at completion. The completion
 reads only the bank that the miss does not write in the same cycle.
 
+The requirements place the walk contexts, request and walk state, in the two
+128x64 macros. This design keeps the walk state in flops: the fields of the
+table above come to 190 bits per context (166 in the per-context registers
+of ``g_ctx``, 24 in the state, wait and status arrays of ``vmw_match``), and
+the macros hold only 17 bits of each context, in 16 of each macro's 128
+rows. A context therefore costs about 1,450 cells ((170,274 - 77,057) /
+(96 - 32), from the first syntheses at 96 and 32 contexts, section 8), and
+``CONTEXTS`` stands at 32, the bottom of the accepted range. The key (vol,
+lba), state, own, dirnode, waitfor and level are compared or decoded for
+every context in every cycle by the searches of section 4.3, so they must
+stay in flops. root (28 bits), gen (4), entry (64) and status (4), 100 bits
+in all, are read or written at one point of the walk each and could move
+into the macros' spare rows, at one access a cycle per macro. That change
+is not made for release 1.0: it would alter the frozen RTL.
+
 4.2 Context states
 ------------------
 
@@ -297,9 +312,9 @@ domain's reset is asserted, so every gated flop sees the reset.
 ======
 
 The first synthesis at the planned 96 contexts gave 170,274 cells, of which
-the walk engine took 137,836 (22,875 flops). Each context costs about 1,400
-cells: its 218 bits of state, the lane select of its entry, two key compares
-and its state machine. At 32 contexts, the bottom of the accepted range, the
+the walk engine took 137,836 (22,875 flops). Each context costs about 1,450
+cells: its 190 bits of walk state in flops (section 4.1), the lane select of
+its entry, two key compares and its state machine. At 32 contexts, the bottom of the accepted range, the
 block gave 77,057 cells (walk engine 45,123), the nearest to the planned
 78,000, so ``CONTEXTS`` is 32. The miss benchmark is normalized to the number
 of contexts, so its target does not move. The frozen RTL synthesizes to the

@@ -44,10 +44,22 @@ define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views_dir/${top_name}_$corner.spef
 
+# Extraction alone leaves the timer on unannotated wires, which gave models
+# with the clock's insertion delay short by about 100 ps: the SPEF just
+# written is read back, so the model sees what the top's SPEF gives.
+read_spef $views_dir/${top_name}_$corner.spef
+report_parasitic_annotation
+
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
 
+# A block that fails its own timing at this corner gives no model.
 report_worst_slack -max
 report_worst_slack -min
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set worst_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$worst_setup < 0.0 || $worst_hold < 0.0} {
+  error "timing fails at $corner (setup $worst_setup ps, hold $worst_hold ps): no model written"
+}
 write_timing_model -library_name ${top_name}_$corner $views_dir/${top_name}_$corner.lib

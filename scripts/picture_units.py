@@ -110,6 +110,8 @@ def main():
         if orient in ROTATED:
             width, height = height, width
         box = kdb.Box(x, y, x + round(width * units_per_um), y + round(height * units_per_um))
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         if master.startswith("fakeram"):
             group, colour = "macro", MACRO
         elif master.startswith("TAPCELL"):
