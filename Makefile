@@ -287,13 +287,25 @@ A0_PERIOD    := 925.9
 $(eval $(call views_rules,$(VIEWS_DIR),$(FINAL_DIR),$(A0_PERIOD)))
 $(eval $(call views_rules,$(B0_VIEWS_DIR),$(B0_DIR)/final,$(B0_PERIOD)))
 
-.PHONY: views-b0 views-commit
+.PHONY: views-b0 views-commit views-manifest
 views: $(call VIEW_NAMES,$(VIEWS_DIR))
 views-b0: $(call VIEW_NAMES,$(B0_VIEWS_DIR))
 
 # The abstract and timing models that chip integration reads are committed
 # under views/; each revision's sign-off run compares them with the ones
 # just built ([[rebuilt]]).
+# Sizes and sha256 of the views that stay build products, for the record of
+# a release (runs/views_manifest.txt). The GDS carries its writing time, so
+# its hash changes with each build; the other files repeat exactly.
+BUILT_VIEWS := ojai_vmw.gds ojai_vmw.v $(foreach corner,$(VIEW_CORNERS),ojai_vmw_$(corner).spef) \
+               $(foreach mode,$(VIEW_MODES),ojai_vmw_$(mode).sdc)
+views-manifest: views views-b0
+	@{ echo "# Built hand-off views: bytes, sha256 and path, written by make views-manifest at commit $$(git rev-parse --short HEAD)"; \
+	  for file in $(addprefix $(VIEWS_DIR)/,$(BUILT_VIEWS)) $(addprefix $(B0_VIEWS_DIR)/,$(BUILT_VIEWS)); do \
+	    echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file"; \
+	  done; } > runs/views_manifest.txt
+	cat runs/views_manifest.txt
+
 COMMITTED_VIEWS := ojai_vmw.lef $(foreach corner,$(VIEW_CORNERS),ojai_vmw_$(corner).lib)
 views-commit: views views-b0
 	mkdir -p views/a0 views/b0
@@ -387,24 +399,32 @@ early:
 	$(SIGNOFF_RUN) --early $$design --out $(SIGNOFF_DIR)/ojai_vmw.early
 
 # The configuration names the files under build/, so the whole run needs
-# the default build folder. The two revisions' release runs go side by side,
+# the default build folder. The revisions' release runs go side by side,
 # each with SIGNOFF_JOBS cores, since each spends most of its time in the
 # single-threaded timing audit; the used memory is sampled every 30 s.
-SIGNOFF_JOBS ?= 2
+# SIGNOFF_REVISIONS=a0 or b0 runs one revision alone, where both do not fit
+# in the time at hand.
+SIGNOFF_JOBS      ?= 2
+SIGNOFF_REVISIONS ?= a0 b0
+SIGNOFF_CONFIG_a0 := $(SIGNOFF_CONFIG)
+SIGNOFF_CONFIG_b0 := $(SIGNOFF_B0_CONFIG)
 signoff:
 	@if [ "$(BUILD)" != build ]; then echo "signoff: $(SIGNOFF_CONFIG) reads build/, so BUILD must be build"; exit 1; fi
 	$(MAKE) clean
 	$(MAKE) final b0 views views-b0
 	@mkdir -p $(SIGNOFF_DIR)
-	@failed=""; started=$$(date +%s); \
+	@failed=""; started=$$(date +%s); pids=""; \
 	( while sleep 30; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done ) > $(SIGNOFF_DIR)/memory.txt & sampler=$$!; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/a0.txt 2>&1 & a0=$$!; \
-	$(SIGNOFF) run $(SIGNOFF_B0_CONFIG) --release -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/b0.txt 2>&1 & b0=$$!; \
-	wait $$a0 || failed="$$failed signoff-a0"; \
-	wait $$b0 || failed="$$failed signoff-b0"; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  case $$revision in a0) config=$(SIGNOFF_CONFIG_a0);; b0) config=$(SIGNOFF_CONFIG_b0);; *) echo "signoff: no revision $$revision"; exit 1;; esac; \
+	  $(SIGNOFF) run $$config --release -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/$$revision.txt 2>&1 & pids="$$pids $$revision:$$!"; \
+	done; \
+	for entry in $$pids; do \
+	  wait $${entry#*:} || failed="$$failed signoff-$${entry%%:*}"; \
+	  tail -1 $(SIGNOFF_DIR)/$${entry%%:*}.txt; \
+	done; \
 	kill $$sampler; \
-	tail -1 $(SIGNOFF_DIR)/a0.txt; tail -1 $(SIGNOFF_DIR)/b0.txt; \
-	echo "signoff: both runs took $$(( ($$(date +%s) - started) / 60 )) minutes, at most $$(sort -k2 -n $(SIGNOFF_DIR)/memory.txt | tail -1 | cut -d' ' -f2) MB used"; \
+	echo "signoff: $(SIGNOFF_REVISIONS) took $$(( ($$(date +%s) - started) / 60 )) minutes, at most $$(sort -k2 -n $(SIGNOFF_DIR)/memory.txt | tail -1 | cut -d' ' -f2) MB used"; \
 	for check in xcheck scan-sim clock-report clock-report-b0 formal frozen-check eco-changes-cases; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -67,7 +67,8 @@
       "+test=config",
       "+test=errors",
       "+test=reset",
-      "+test=stress +seed=2"
+      "+test=stress +seed=2",
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",

@@ -73,8 +73,8 @@ clk_noc +11.1 ps, hold +3.7 and +3.6 ps).
 
 - run_size.rst: the size decision (S96, S32).
 - run_route.rst: the first routed layouts (R1, R2, R3).
-- run_verif.rst: coverage and mutants (V1, V2, the survivors, and mutant
-  103 at B0's period with trial V3).
+- run_verif.rst: coverage and mutants (V1, V2, the survivors, mutant 103
+  at B0's period with trial V3, and the restart run V4 that catches it).
 - run_signoff.rst: the ring in the row, repair on the routed layout, B0, the
   split clock leaf, and the sign-off runs (R4 to R6, S1, A1 to A5, B1 to
   B8).

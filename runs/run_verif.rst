@@ -199,3 +199,60 @@ in later writes of the same run, not in the new case, and mutant 25
 25 of 30 were caught, below the 26 required. The case was not committed.
 Mutant 103 stays open: the bench has no case that restarts a context at the
 leaf level in every simulator and at both periods.
+
+Run V4: restarts at the leaf level
+==================================
+
+A new run, ``+test=restart``, leaves the traffic of the other ten runs as
+it was. It reads one page of a line, so that the line is cached, then sends
+32 first writes of the line's four pages, eight to each. The first becomes
+the owner. The slave holds that owner's write response (``held_write`` in
+tb/vmw_axi_mem.sv) until all 32 writes have been accepted, its entry write
+has gone out and 300 more cycles have passed, so the other 31 wait for the
+owner at any clock ratio. Then they restart from the leaf one after the
+other. While the response is
+held, the run checks that there is one entry write, no read and no response.
+After the writes drain, it checks that each page's leaf entry is MAPPED and
+equal to the payload of all eight writes of that page, that the root pages
+are unchanged, that four extents were taken, that every read after the
+release was of the leaf beat, and that a READ of the line returns the new
+entries. The count of leaf reads is printed, and the run fails on a count
+below one. The run does this for two lines of volume 18, at LBA 0x104 and
+0x1f0. The owner of the first line is the first context freed, and the read
+that caches the second line takes it, so the second line has another owner
+and every context waits and restarts in one of the two lines.
+
+Each line gave 31 leaf-level restarts in poppy at both periods, from
+four-state, random, all-zero and all-one starts, and in Verilator with
+``+verilator+rand+reset+1`` and seeds 1 to 3. The run takes 0.6 s in
+Verilator. Mutant 103 was applied by hand in a copy of the RTL, once in
+every context and once in each context alone (a plusarg chose the context in
+the Verilator build). Every version failed the run at both periods in poppy
+and in Verilator on a write of the new extent into the root page, for
+example with context 16 alone::
+
+    CHECK FAILED: write of 0000000010fdaeb9 at 0010000820, outside every directory and leaf
+
+The version with no context mutated passed. Then ``signoff run CONFIG
+--only lock,design,bench,mutants -j 4`` was run with both configurations.
+
+======================= ================ ================
+Figure                  A0 (0.9259 ns)   B0 (0.8929 ns)
+======================= ================ ================
+bench                   11 runs pass     11 runs pass
+mutants caught, all     26 of 30         26 of 30
+mutants caught, control 19 of 20         19 of 20
+mutant 103              caught, restart  caught, restart
+mutant 25               caught, alloc    caught, alloc
+wall time               985 s            922 s
+======================= ================ ================
+
+The survivors are those of A5: 1, 3, 13 and 26 of the whole draw and 110 of
+the control draw. Mutant 103 failed at 5234.573 ns (A0) and 5123.373 ns
+(B0), the times at which the copy with only context 16 mutated fails, so the
+sign-off command's mutant changes that context alone. Both runs ended in
+SIGNOFF FAIL on the lock check alone, since they ran on a checkout whose
+limits file predated the die-area goal of the specification; the bench and
+mutants checks passed. The run was then given an explicit failure if the
+writes are not all accepted within 4,000 cycles, a branch that these runs
+did not take.

@@ -16,6 +16,8 @@
 //   +test=reset              each reset in traffic, minimum resets at varied offsets,
 //                            a core reset with slow reads, resets in test mode
 //   +test=stress +seed=2     mixed traffic with AXI stalls, jitter and back-pressure
+//   +test=restart            first writes of a cached line that wait for its owner and
+//                            restart at the leaf, in every context
 
 module ojai_vmw_tb;
 
@@ -2011,6 +2013,114 @@ module ojai_vmw_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: restarts at the leaf level
+  // --------------------------------------------------------------------------
+
+  // A read caches the line, then 32 first writes of its four pages find it
+  // cached. The first becomes the owner, and the slave holds its write
+  // response until all 32 have been accepted, so that the other 31 wait for it
+  // at any clock ratio and then restart from the leaf that their lookup gave.
+  task automatic restart_line(bit [7:0] vol, bit [27:0] root, bit [31:0] line);
+    bit [39:0]   leaf_beat = path_beat(root, line, 2);
+    bit [63:0]   root_words[$];
+    bit [63:0]   entry[4];
+    bit [31:0]   a0;
+    bit [31:0]   a1;
+    bit [7:0]    t;
+    int          tags[$];
+    int unsigned ar0;
+    int unsigned aw0;
+    int unsigned leaf0;
+    int          restarts = 0;
+    int          waited = 0;
+    vmw_pt_page  pages[$];
+    vmw_req      last = null;
+
+    read_wait(vol, line, 1, t);
+    expect_status(t, 0, ST_UNMAPPED, "read that caches the line");
+    for (int i = 0; i < 32 * 512; i++) root_words.push_back(model.dram.rd({root, 12'd0} + 40'(8 * i)));
+    read_counter(2, a0);
+
+    // 32 first writes, eight to each page of the line
+    for (int k = 0; k < 32; k++) begin
+      int tw;
+      get_tag(tw);
+      tags.push_back(tw);
+      pages.push_back(queue_pages(tw, 0, 1, 0));
+    end
+    pt_wait();
+    ar0 = u_mem.n_ar;
+    aw0 = u_mem.n_aw;
+    leaf0 = u_mem.ar_count.exists(leaf_beat[39:5]) ? u_mem.ar_count[leaf_beat[39:5]] : 0;
+    u_mem.held_write[leaf_beat[39:5]] = 1;
+    foreach (tags[k]) last = send(req_page(OP_WRITE, tags[k], vol, line + k % 4, 1), pages[k]);
+
+    // every write accepted and the owner's entry write out
+    while ((!last.accepted || u_mem.n_aw == aw0) && waited < 4000) begin
+      @(tick);
+      waited++;
+    end
+    if (waited == 4000) fail($sformatf("line %h: writes not accepted or no entry write in 4000 cycles", line));
+    wait_cycles(300);
+    expect_value("entry writes of the line while the first one waits for its response",
+                 u_mem.n_aw - aw0, 1);
+    expect_value("reads while the first entry write of the line waits for its response",
+                 u_mem.n_ar - ar0, 0);
+    expect_value("pages open while the first entry write of the line waits for its response",
+                 model.open_count(), 32);
+    u_mem.held_write.delete();
+    drain();
+
+    // The first write of each page takes the extent; the others of that page return it.
+    for (int k = 0; k < 4; k++) begin
+      entry[k] = model.get_entry(root, line + k);
+      if (entry[k][1:0] != 2'd1)
+        fail($sformatf("lba %h: leaf entry %h after its first writes", line + k, entry[k]));
+    end
+    foreach (tags[k]) begin
+      expect_status(tags[k], 0, ST_OK, "first write of a cached line");
+      if (payload_of(tags[k], 0) != entry[k % 4])
+        fail($sformatf("write tag %0d of lba %h returned %h, leaf entry %h", tags[k], line + k % 4,
+                       payload_of(tags[k], 0), entry[k % 4]));
+    end
+    foreach (root_words[i]) begin
+      if (model.dram.rd({root, 12'd0} + 40'(8 * i)) != root_words[i]) begin
+        fail($sformatf("root word %0d changed from %h to %h", i, root_words[i],
+                       model.dram.rd({root, 12'd0} + 40'(8 * i))));
+        break;
+      end
+    end
+
+    // Each restart reads the leaf beat alone; the count shows that the case restarted.
+    restarts = (u_mem.ar_count.exists(leaf_beat[39:5]) ? u_mem.ar_count[leaf_beat[39:5]] : 0) - leaf0;
+    $display("NOTE line %h: %0d restarts read the leaf", line, restarts);
+    if (restarts < 1) fail($sformatf("line %h: no write restarted at the leaf", line));
+    expect_value("reads after the restarts, all of the leaf beat", u_mem.n_ar - ar0, restarts);
+    read_counter(2, a1);
+    expect_value("extents for 32 first writes of one line", a1 - a0, 4);
+
+    read_wait(vol, line, 4, t);
+    for (int k = 0; k < 4; k++) begin
+      expect_status(t, k, ST_OK, "read of a page written after restarts");
+      if (payload_of(t, k) != entry[k])
+        fail($sformatf("read of lba %h returned %h, leaf entry %h", line + k, payload_of(t, k), entry[k]));
+    end
+  endtask
+
+  // The owner of one line is the first context freed, and the next read takes
+  // it, so the second line's owner is another context: every context waits
+  // and restarts in one of the two lines.
+  task automatic test_restart();
+    bit [27:0] r18 = new_root();
+    model.fill_leaf(r18, 8'd18, 0, 0, 0, 0);
+    volume_write(8'd18, 1'b1, 32'h0001_0000, r18);
+    push_extents(16);
+    restart_line(8'd18, r18, 32'h0000_0104);
+    restart_line(8'd18, r18, 32'h0000_01f0);
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
 
@@ -2076,6 +2186,7 @@ module ojai_vmw_tb;
       "config": test_config();
       "errors": test_errors();
       "reset":  test_reset();
+      "restart": test_restart();
       "stress": begin
         noise = 1;
         u_mem.ar_ready_pct = 70;

@@ -55,6 +55,9 @@ module vmw_axi_mem (
   // beats whose reads are answered only once the bench deletes them here
   bit  held[bit [34:0]];
 
+  // beats whose write responses wait in the same way
+  bit  held_write[bit [34:0]];
+
   initial trace = $test$plusargs("trace_axi");
 
   // statistics
@@ -272,7 +275,7 @@ module vmw_axi_mem (
         automatic bit seen_id[bit [6:0]];
         for (int i = 0; i < b_q.size(); i++) begin
           if (!seen_id.exists(b_q[i].id)) begin
-            if (b_q[i].due <= $realtime) begin
+            if (b_q[i].due <= $realtime && !held_write.exists(b_q[i].addr[39:5])) begin
               b_cur = b_q[i];
               b_q.delete(i);
               break;

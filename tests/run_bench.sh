@@ -28,6 +28,7 @@ if [ ${#runs[@]} -eq 0 ]; then
     "+test=errors"
     "+test=reset"
     "+test=stress +seed=2"
+    "+test=restart"
   )
 fi
 
