@@ -342,6 +342,19 @@ tree. The macros' clock pins hang on the register tree. Port budgets count
 from the mean clock arrival at the registers, so the port registers of each
 clock must lie within 30 ps of that mean at every corner.
 
+The following table gives the clocks of each revision in the functional
+mode. Revision B0 keeps the setup uncertainty of A0, 27.8 ps, although 3% of
+its own period would be 26.8 ps, because both revisions are judged under the
+same limits. Its clock tree is A0's, unchanged by the ECO.
+
+======== ========= =========== ================= ================
+Clock    Revision  Period (ps) Setup uncertainty Hold uncertainty
+======== ========= =========== ================= ================
+clk_core A0        925.9       27.8 ps           8 ps
+clk_core B0        892.9       27.8 ps           8 ps
+clk_noc  A0, B0    800.0       24.0 ps           8 ps
+======== ========= =========== ================= ================
+
 Every flop becomes a scan flop after the floorplan. Sixteen chains are
 stitched by location after a first placement: chains 0 to 14 hold the
 ``clk_core`` flops and chain 15 the ``clk_noc`` flops. ``test_mode`` passes

@@ -256,3 +256,10 @@ limits file predated the die-area goal of the specification; the bench and
 mutants checks passed. The run was then given an explicit failure if the
 writes are not all accepted within 4,000 cycles, a branch that these runs
 did not take.
+
+Run B10 repeated the check on commit 4bdfa63, which holds the restart run
+with that failure branch: ``signoff run signoff/ojai_vmw_b0.toml --only
+lock,design,bench,mutants -j 3`` passed all four checks in 30 minutes. The
+bench passed its 15 items (11 runs), and 26 of 30 and 19 of 20 mutants
+were caught, with the same five survivors (1, 3, 13, 26 and 110) and
+mutant 103 caught.
