@@ -344,20 +344,20 @@ the top with the netlist and SPEF gives the exact figure.
 9 Known open items
 ==================
 
-- B0 has not had a whole sign-off run end. Run B8, on the earlier B0 layout,
-  passed 24 checks but was stopped before the timing audit's four had ended.
-  Run B9 on the present layout had not ended when these notes were written, so
-  B0's IR drop, power and mutant figures come from earlier B0 layouts.
+- B0 has no whole sign-off run that ended. Run B9 on the present layout
+  has passed 25 checks, among them slack, ir (VDD 1.34%, VSS 1.47%), drc,
+  lvs and mutants, and its timing audit had not ended when these notes
+  were written (runs/run_signoff.rst section 7).
+- Release 1.0, the release run of both revisions from a clean checkout
+  (``make signoff``), has not been made.
 - The walk state is kept in flops rather than in the context macros, 190 bits
   per context at about 1,450 cells each, so ``CONTEXTS`` stands at 32, the
   bottom of the accepted range (doc/spec.rst section 4.1).
 - The ``clk_core`` skew over all registers is 85.1 ps at SS, because the
   registers behind clock gates arrive late, while the port registers stay
   within 24.6 ps of the mean (runs/clock_report_a0.txt).
-- Five mutants survive the bench at A0's period (26 of 30 and 19 of 20 caught,
-  above the limits), and no test through the ports can catch them
-  (runs/run_verif.rst).
-- Control mutant 103 survives at B0's period in the sign-off command's
-  Verilator runs (run B8), although it is not equivalent (runs/run_verif.rst).
+- Five mutants survive the bench at both periods (26 of 30 and 19 of 20
+  caught, above the limits). They were studied by reading and a probe bench
+  but not proved equivalent (runs/run_verif.rst).
 - The sign-off DRC ran on 128 of the die's 640 windows, and LVS ran without
   device extraction, since the kit has no LVS deck (run A5).

@@ -27,6 +27,9 @@ R6     713d4df  repair (A0),   +5.8         +11.1        +3.7 / +3.6   0        
                 leaf
 B0     713d4df  repair at      +5.6         +11.1        +3.5 / +3.6   0          0         122,163 / 70%
                 1.12 GHz
+B0 r1  5ad3807  ECO round 1    +3.5         +11.1        +3.5 / +3.6   0          0         122,161 / 70%
+                at 1.12 GHz,
+                tree held
 ====== ======== ============== ============ ============ ============= ========== ========= ===============
 
 Sign-off runs, each named in runs/run_signoff.rst. Each A run is
@@ -57,6 +60,12 @@ B7     R6, B0   lock, design, bench, slack, routing, drc, gatesim,     9 passed,
                 rtl, goals
 B8     R6, B0   whole run, with ``--record``; stopped in the timing    24 passed; clocks, sdc, constrained,
                 audit                                                  exceptions, goals, record not ended
+B0 r0  R6 (A0)  slack, electrical on A0's layout at B0's constraints   failed slack: clk_core -16.8 ps
+B0 r1  B0 r1    slack, electrical on ECO round 1 (5ad3807)             2 passed: clk_core +11.2 ps
+B9     B0 r1    whole run, with ``--record`` (5ad3807)                 25 passed; audit not ended at commit
+A6     R6       lock, design, bench, placement, goals (d10531a and     5 passed; die area 61,339 um2 (goal
+                the restart run)                                       at most 61,339)
+B10    B0 r1    lock, design, bench, mutants (4bdfa63)                 4 passed; 26 of 30, 19 of 20 mutants
 ====== ======== ====================================================== =======================================
 
 Bench figures come from run A5: hit_per_kcycle 1000, hit_latency_cycles 5,
@@ -66,7 +75,10 @@ covered, 26 of 30 and 19 of 20 mutants caught; CI gives the same figures
 A CI trial of commit 73da570 (clean clone, empty HOME, ``.ci/run``) passed
 all 19 steps in 53.0 minutes, beside run B8 on the same machine; its repair
 stage gave the same slack as the build of layout R6 (clk_core +5.8 ps,
-clk_noc +11.1 ps, hold +3.7 and +3.6 ps).
+clk_noc +11.1 ps, hold +3.7 and +3.6 ps). A CI trial of commit d10531a, which adds B0's
+round 1, its eqcheck and the round-change cases, passed all 22 steps in
+56.1 minutes beside run B9, and its round-1 DEF had the same sha256 as the
+build's.
 
 2 Records
 =========
@@ -91,4 +103,9 @@ clk_noc +11.1 ps, hold +3.7 and +3.6 ps).
 - run_formal.rst: the proofs of the range check (F1) and the reset run
   from random start states (T1).
 - layout_a0.png: the routed block of revision A0 (R6); layout_placed.png:
-  the placed block of R6, each unit in its own colour.
+  the placed block of R6, and layout_a0_units.png the final block of A0,
+  each unit in its own colour.
+- run_eco_b0.rst: revision B0's ECO rounds (runs B0 r0 and B0 r1), their
+  change counts, eqcheck and the worst hold at FF by path class.
+- views_manifest.txt: sizes and sha256 of the built views that are not
+  committed (GDS, netlist, SPEF, SDC), written by ``make views-manifest``.

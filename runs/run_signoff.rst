@@ -380,3 +380,57 @@ signed off, and goals and
 record did not run in B8 (B7 passed goals on the same layout). Every check
 that the command makes but the audit's four has now passed on B0's R6
 layout in one run.
+
+7 Revision B0 by ECO rounds, and run B9
+=======================================
+
+Commit 5ad3807 rebuilt B0 as ECO rounds with the clock tree held and the
+specification's 27.8 ps of setup uncertainty in both revisions
+(runs/run_eco_b0.rst). A0's synthesized netlist and final DEF kept their
+sha256 through the change of constraints/func.sdc. One round closed B0:
+by the sign-off timer, ``clk_core`` went from -16.8 ps (46 ends, TNS
+-333.0 ps) on A0's layout to +11.2 ps, ``clk_noc`` stayed at +3.5 ps and
+hold at FF is +2.9 ps (runs B0 r0 and B0 r1, ``--only slack,electrical``).
+``--only lock,frozen`` passed all seven items, the layers M8, V8 and M9 and
+the clock tree among them.
+
+The views of that commit had a fault: flow/views.tcl wrote each corner's
+SPEF but timed the model on wires without parasitics (STA-9772 in each
+views log, hold at SS read as -64.6 ps), so the Liberty models' clock paths
+were about 100 ps short. Commit d10531a reads the SPEF back before the model
+is written and refuses a model of a corner that fails setup or hold; A0's
+SS session then read setup +3.2 ps and hold +9.9 ps, against sign-off's +3.5
+and +9.6 ps. The committed Liberty of both revisions was rebuilt, and
+``--only lock,rebuilt`` passed 4 of 4 items on each.
+
+Run A6 (``signoff run signoff/ojai_vmw.toml --only
+lock,design,bench,placement,goals -j 2``, with the restart run of commit
+4bdfa63) passed all five checks: the bench's 15 items and the four goals,
+the die area of 61,338.9 um2 against the new goal of at most 61,339 um2
+among them.
+
+Run B9 is the whole run on B0's final layout: ``signoff run
+signoff/ojai_vmw_b0.toml --record -j 4`` in a separate checkout of commit
+5ad3807 with copies of the synthesized netlist, A0's final DEF, B0's final
+DEF and GDS, B0's design.json and B0's built LEF and Liberty
+(runs/signoff_b9.txt). It started at 18:36 and passed 23 checks in its first
+2 hours 22 minutes (8,523 s): lock, rebuilt, placement, size, design, grid,
+structure, frozen, lvs, crossings, parasitics, electrical, slack (36
+items), corners, bench, coverage, power, equiv, macros, ir, routing,
+gatesim (20 runs) and rtl; antenna had nothing to judge.
+It then passed drc (128 windows, 87,973 markers in the 14 rules that are
+not judged) and mutants (26 of 30 and 18 of 20; its bench predates the
+restart run, so control mutant 103 survived, as in B8). Its timing audit
+started 51 minutes after the run and ended its first pass, 2,070 port
+entries in each mode, 2 hours 38 minutes later; the second pass, with the
+path exceptions, was under way when this record was written, so clocks,
+sdc, constrained, exceptions, goals and record had not ended. IR drop is
+1.34% on VDD and 1.47% on VSS.
+
+The audit's rate varied with the ports: the functional mode's first pass
+wrote 889 entries in its first hour, 51 in the next 25 minutes and 775 in
+the 31 minutes after that. A whole run on B0 therefore takes about six
+hours or more on this machine, and both revisions' whole runs in one
+session would need the machine's memory twice over (each holds about
+13 GB in its main process and 4.3 GB in each audit process), so
+``make signoff`` can also run one revision a session (``SIGNOFF_REVISIONS``).
