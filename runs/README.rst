@@ -78,7 +78,9 @@ stage gave the same slack as the build of layout R6 (clk_core +5.8 ps,
 clk_noc +11.1 ps, hold +3.7 and +3.6 ps). A CI trial of commit d10531a, which adds B0's
 round 1, its eqcheck and the round-change cases, passed all 22 steps in
 56.1 minutes beside run B9, and its round-1 DEF had the same sha256 as the
-build's.
+build's. ``make ci-bench`` in a clean clone of commit f4d2703, with the
+restart run, passed in 18.7 minutes: 15 bench items, lines 98.5% and
+branches 98.4% covered, 26 of 30 and 19 of 20 mutants.
 
 2 Records
 =========

@@ -429,7 +429,12 @@ sdc, constrained, exceptions, goals and record had not ended. IR drop is
 
 The audit's rate varied with the ports: the functional mode's first pass
 wrote 889 entries in its first hour, 51 in the next 25 minutes and 775 in
-the 31 minutes after that. A whole run on B0 therefore takes about six
+the 31 minutes after that. The second pass ran at about half the first
+pass's rate in its first 40 minutes (303 entries), then wrote 366 in the
+next five. For comparison, the audit of A0's final layout alone (``--only
+clocks -j 2``, stopped after 62 minutes) wrote 1,043 entries of the
+functional mode in its first 58 minutes, beside B9, so on this machine
+A0's audit runs somewhat faster than B0's but of the same order. A whole run on B0 therefore takes about six
 hours or more on this machine, and both revisions' whole runs in one
 session would need the machine's memory twice over (each holds about
 13 GB in its main process and 4.3 GB in each audit process), so
