@@ -92,10 +92,10 @@ branches 98.4% covered, 26 of 30 and 19 of 20 mutants.
 - run_signoff.rst: the ring in the row, repair on the routed layout, B0, the
   split clock leaf, and the sign-off runs (R4 to R6, S1, A1 to A5, B1 to
   B8).
-- signoff_a3.txt to signoff_b8.txt: each run's console
-  output; signoff_a3_paths.txt, signoff_b3_paths.txt, signoff_a5_paths.txt
-  and signoff_b6_paths.txt: the worst path of each group per mode and
-  corner.
+- signoff_a3.txt to signoff_b9.txt: each run's console
+  output; signoff_a3_paths.txt, signoff_b3_paths.txt, signoff_a5_paths.txt,
+  signoff_b6_paths.txt and signoff_b9_paths.txt: the worst path of each
+  group per mode and corner.
 - clock_report_a0.txt, clock_report_b0.txt: the project's clock report on
   the final layouts.
 - signoff.csv: the figures of runs A5 (A0) and B3 (B0), written by
