@@ -346,8 +346,8 @@ the top with the netlist and SPEF gives the exact figure.
 
 - B0 has no whole sign-off run that ended. Run B9 on the present layout
   has passed 25 checks, among them slack, ir (VDD 1.34%, VSS 1.47%), drc,
-  lvs and mutants, and its timing audit had not ended when these notes
-  were written (runs/run_signoff.rst section 7).
+  lvs and mutants, and was stopped in the second pass of its timing audit
+  (runs/run_signoff.rst section 7).
 - Release 1.0, the release run of both revisions from a clean checkout
   (``make signoff``), has not been made.
 - The walk state is kept in flops rather than in the context macros, 190 bits

@@ -62,7 +62,8 @@ B8     R6, B0   whole run, with ``--record``; stopped in the timing    24 passed
                 audit                                                  exceptions, goals, record not ended
 B0 r0  R6 (A0)  slack, electrical on A0's layout at B0's constraints   failed slack: clk_core -16.8 ps
 B0 r1  B0 r1    slack, electrical on ECO round 1 (5ad3807)             2 passed: clk_core +11.2 ps
-B9     B0 r1    whole run, with ``--record`` (5ad3807)                 25 passed; audit not ended at commit
+B9     B0 r1    whole run, with ``--record`` (5ad3807);                25 passed; clocks, sdc, constrained,
+                stopped in the timing audit's second pass              exceptions, goals, record not ended
 A6     R6       lock, design, bench, placement, goals (d10531a and     5 passed; die area 61,339 um2 (goal
                 the restart run)                                       at most 61,339)
 B10    B0 r1    lock, design, bench, mutants (4bdfa63)                 4 passed; 26 of 30, 19 of 20 mutants

@@ -423,8 +423,11 @@ not judged) and mutants (26 of 30 and 18 of 20; its bench predates the
 restart run, so control mutant 103 survived, as in B8). Its timing audit
 started 51 minutes after the run and ended its first pass, 2,070 port
 entries in each mode, 2 hours 38 minutes later; the second pass, with the
-path exceptions, was under way when this record was written, so clocks,
-sdc, constrained, exceptions, goals and record had not ended. IR drop is
+path exceptions, had reached 912 entries in the functional mode and 1,130
+in the scan-shift mode at 23:20, 4 hours 44 minutes after the start. The
+run was stopped five minutes later (17,350 s) to land the session. Clocks, sdc, constrained,
+exceptions, goals and record therefore did not end in B9, and B0 is not
+signed off. IR drop is
 1.34% on VDD and 1.47% on VSS.
 
 The audit's rate varied with the ports: the functional mode's first pass
