@@ -403,15 +403,19 @@ early:
 # each with SIGNOFF_JOBS cores, since each spends most of its time in the
 # single-threaded timing audit; the used memory is sampled every 30 s.
 # SIGNOFF_REVISIONS=a0 or b0 runs one revision alone, where both do not fit
-# in the time at hand.
-SIGNOFF_JOBS      ?= 2
+# in the time at hand; alone, a run takes 8 cores (run B11: its other checks
+# then end before the audit's first pass, at up to 41 GB of used memory), and
+# side by side 2 each. The layouts are built at 8 threads, as were the
+# committed views that [[rebuilt]] compares them with.
 SIGNOFF_REVISIONS ?= a0 b0
+SIGNOFF_JOBS      ?= $(if $(word 2,$(SIGNOFF_REVISIONS)),2,8)
+RELEASE_THREADS   := 8
 SIGNOFF_CONFIG_a0 := $(SIGNOFF_CONFIG)
 SIGNOFF_CONFIG_b0 := $(SIGNOFF_B0_CONFIG)
 signoff:
 	@if [ "$(BUILD)" != build ]; then echo "signoff: $(SIGNOFF_CONFIG) reads build/, so BUILD must be build"; exit 1; fi
 	$(MAKE) clean
-	$(MAKE) final b0 views views-b0
+	$(MAKE) final b0 views views-b0 THREADS=$(RELEASE_THREADS)
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=""; started=$$(date +%s); pids=""; \
 	( while sleep 30; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done ) > $(SIGNOFF_DIR)/memory.txt & sampler=$$!; \

@@ -64,26 +64,28 @@ S5    short writes overflow the run FIFO                     high     second lim
 
 The third review read the landed design, its sign-off configurations and
 run records after revision A0 was signed off. Its findings and their
-results are given in the table below. B9 is the whole sign-off run on B0's
-final layout (runs/run_signoff.rst), and the round figures are in
-runs/run_eco_b0.rst.
+results are given in the table below. B11 is the whole sign-off run on B0's
+final layout that ended in ``SIGNOFF PASS``; B9, on the same layout, was
+stopped in its timing audit (runs/run_signoff.rst sections 7 and 8). The
+round figures are in runs/run_eco_b0.rst.
 
 ===== ====================================================== ======== ================================================================= ========================================= ==========
 Item  Failing case                                           Severity Fix as built                                                      Test or run                               Result
 ===== ====================================================== ======== ================================================================= ========================================= ==========
 L1    B0's SDC sets 26.8 ps of setup uncertainty on          high     27.8 ps in both revisions (constraints/func.sdc), stricter than   B0's round 1 repairs against it;          +11.2 ps at
-      ``clk_core``, under the limit of 27.8 ps, so the                3% of B0's period; A0's netlist and layout are unchanged by it    sdc check of run B9                       27.8 ps;
-      sdc check fails                                                                                                                                                             B9's sdc
-                                                                                                                                                                                  open
+      ``clk_core``, under the limit of 27.8 ps, so the                3% of B0's period; A0's netlist and layout are unchanged by it    sdc check of run B11                      27.8 ps;
+      sdc check fails                                                                                                                                                             B11's sdc
+                                                                                                                                                                                  passes
 L2    the ECO may touch the clock tree, macros and the       high     tree nets and cells held (dont_touch) and checked in each round;  ``--only lock,frozen`` on B0; make        pass, 7 of 7
       supply-only layers, which the requirements freeze               ``clock_tree`` and layers M8, V8, M9 in ``[frozen]``; macros      frozen-check; make eco-changes-cases      items; cases
                                                                       compared by scripts/eco_changes.py                                (moved macro)                             fail
 L3    ECO rounds are not counted against their limits,       medium   one stage per round; changes counted against 5% and 2% of the     make b0-rounds (round table);             1 round: 0.44%,
       have no eqcheck and no TNS                                      round's instances, a stage over them deleted; eqcheck and         make eco-changes-cases (three spoiled     0.045%, eqcheck
                                                                       sign-off slack per round                                          copies)                                   pass, +11.2 ps
-L4    a whole run on B0 does not end within a session,       medium   B0's whole run started early in a session; make signoff runs      run B9; memory sampled in make signoff    open: no
-      and make signoff runs both revisions in turn                    both release runs side by side, or one revision a session         and by a watcher                          session
-                                                                      (``SIGNOFF_REVISIONS``)                                                                                     holds both
+L4    a whole run on B0 does not end within a session,       medium   B0's whole run started early in a session; make signoff runs      runs B9 and B11; memory sampled           B11 alone:
+      and make signoff runs both revisions in turn                    both release runs side by side, or one revision a session         by a watcher and in make signoff          4 h 39 min,
+                                                                      (``SIGNOFF_REVISIONS``)                                                                                     41.3 GB; open:
+                                                                                                                                                                                  both do not fit
 L5    mutant 103 survives at B0's period in Verilator        medium   a new bench run restarts 31 first writes of each of two           ``+test=restart`` in poppy and Verilator  caught at
                                                                       lines at the leaf, with the owner's write response held;          at both periods; mutants of sign-off      both periods;
                                                                       the other runs are unchanged                                      (run V4)                                  26 of 30,

@@ -7,7 +7,8 @@ controller, a hardened ASAP7 block that translates host requests into physical
 page entries through a three-level tree in DRAM. The chip places two copies,
 one per host complex. Revision A0 runs ``clk_core`` at 1.08 GHz (925.9 ps) and
 is signed off in run A5. Revision B0 runs it at 1.12 GHz (892.9 ps) on the same
-outline, pins and power grid. Both run ``clk_noc`` at 1.25 GHz (800 ps).
+outline, pins and power grid, and is signed off in run B11. Both run ``clk_noc``
+at 1.25 GHz (800 ps).
 
 1 Outline and pins
 ==================
@@ -223,9 +224,10 @@ class of path, as scripts/hold_classes.py reads it from the sign-off timer's
 endpoint list. A0's figures come from the timing of round 0 of B0's ECO, which
 is A0's final layout timed with B0's constraints. Hold checks do not depend on
 the period, so these are A0's own hold figures, and the register class equals
-the +3.1 ps of run A5. B0's figures come from run B9, a whole sign-off run on
-B0's final layout, which writes its endpoint lists before it ends. The timing of
-B0's ECO round, before filler was added, gives the same four figures.
+the +3.1 ps of run A5. B0's figures come from run B11, the whole sign-off run
+on B0's final layout that ended in ``SIGNOFF PASS``; run B9 on the same layout
+and the timing of B0's ECO round, before filler was added, give the same four
+figures.
 
 ============ ========= ======= ======= =============================================================
 Class        Endpoints A0 (ps) B0 (ps) Worst path of both revisions
@@ -344,12 +346,11 @@ the top with the netlist and SPEF gives the exact figure.
 9 Known open items
 ==================
 
-- B0 has no whole sign-off run that ended. Run B9 on the present layout
-  has passed 25 checks, among them slack, ir (VDD 1.34%, VSS 1.47%), drc,
-  lvs and mutants, and was stopped in the second pass of its timing audit
-  (runs/run_signoff.rst section 7).
 - Release 1.0, the release run of both revisions from a clean checkout
-  (``make signoff``), has not been made.
+  (``make signoff``), has not been made. Both revisions are signed off by
+  whole runs with ``--record`` (A5 and B11), not yet with ``--release``
+  from a clean checkout; the two release runs do not fit in one session on
+  this machine and are to be made one revision a session (README section 3).
 - The walk state is kept in flops rather than in the context macros, 190 bits
   per context at about 1,450 cells each, so ``CONTEXTS`` stands at 32, the
   bottom of the accepted range (doc/spec.rst section 4.1).

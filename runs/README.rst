@@ -67,6 +67,7 @@ B9     B0 r1    whole run, with ``--record`` (5ad3807);                25 passed
 A6     R6       lock, design, bench, placement, goals (d10531a and     5 passed; die area 61,339 um2 (goal
                 the restart run)                                       at most 61,339)
 B10    B0 r1    lock, design, bench, mutants (4bdfa63)                 4 passed; 26 of 30, 19 of 20 mutants
+B11    B0 r1    whole run, with ``--record`` (40866ba), -j 8           30 passed, SIGNOFF PASS, 4 h 39 min
 ====== ======== ====================================================== =======================================
 
 Bench figures come from run A5: hit_per_kcycle 1000, hit_latency_cycles 5,
@@ -91,15 +92,15 @@ branches 98.4% covered, 26 of 30 and 19 of 20 mutants.
 - run_verif.rst: coverage and mutants (V1, V2, the survivors, mutant 103
   at B0's period with trial V3, and the restart run V4 that catches it).
 - run_signoff.rst: the ring in the row, repair on the routed layout, B0, the
-  split clock leaf, and the sign-off runs (R4 to R6, S1, A1 to A5, B1 to
-  B8).
-- signoff_a3.txt to signoff_b9.txt: each run's console
+  split clock leaf, and the sign-off runs (R4 to R6, S1, A1 to A6, B1 to
+  B11; B0 is signed off by B11 in section 8).
+- signoff_a3.txt to signoff_b11.txt: each run's console
   output; signoff_a3_paths.txt, signoff_b3_paths.txt, signoff_a5_paths.txt,
-  signoff_b6_paths.txt and signoff_b9_paths.txt: the worst path of each
-  group per mode and corner.
+  signoff_b6_paths.txt, signoff_b9_paths.txt and signoff_b11_paths.txt: the
+  worst path of each group per mode and corner.
 - clock_report_a0.txt, clock_report_b0.txt: the project's clock report on
   the final layouts.
-- signoff.csv: the figures of runs A5 (A0) and B3 (B0), written by
+- signoff.csv: the figures of runs A5 (A0) and B11 (B0), written by
   ``--record``.
 - run_place.rst: cells by unit, placed worst paths and global-route
   congestion of layout R6.

@@ -83,7 +83,7 @@ internal hold can read a few picoseconds worse than the block alone. The
 worst hold slack at FF in the functional mode by path class, from the sign-off
 timer's endpoint list (scripts/hold_classes.py), is given below. A0's figures
 come from the round-0 run (A0's final layout; hold does not depend on the
-period), B0's from run B9 on B0's final layout.
+period), B0's from run B11 on B0's final layout (run B9 gave the same).
 
 ============== ========= ========== ========== ===========================================================
 Class          Ends      A0 (ps)    B0 (ps)    Worst path (both revisions)
@@ -103,4 +103,5 @@ write data into the cache macros. The port paths keep more margin.
 
 Rounds 2 and later were not run, since round 1 closed timing. The round
 table's timing for round 1 is that of the round's DEF, before filler; B0's
-final layout with filler is judged by run B9 (runs/run_signoff.rst).
+final layout with filler is signed off by run B11 (runs/run_signoff.rst
+section 8).

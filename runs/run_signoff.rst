@@ -442,3 +442,55 @@ hours or more on this machine, and both revisions' whole runs in one
 session would need the machine's memory twice over (each holds about
 13 GB in its main process and 4.3 GB in each audit process), so
 ``make signoff`` can also run one revision a session (``SIGNOFF_REVISIONS``).
+
+8 Run B11: revision B0 signed off
+=================================
+
+Run B11 is the whole run on B0's final layout: ``signoff run
+signoff/ojai_vmw_b0.toml --record -j 8`` in a separate checkout of commit
+40866ba with copies of the synthesized netlist, A0's final DEF, B0's final
+DEF and GDS, B0's design.json (with the restart run) and B0's built LEF and
+Liberty, alone on the machine (runs/signoff_b11.txt). The layout is that of
+commit 5ad3807, ECO round 1, rebuilt with ``make final b0 THREADS=8``. The
+run started at 00:15 and ended in ``SIGNOFF PASS`` after 16,723 s (4 hours
+39 minutes): 30 checks passed, and antenna, levels, faults and record had
+nothing to judge (record wrote 17 figures to runs/signoff.csv, which now
+holds B11's figures for B0 beside A5's for A0).
+
+With 8 cores and nothing beside it, every check but the audit's four had
+ended after 4,320 s (mutants last; slack after 1,175 s, against 3,119 s in
+B9). The audit process started at 00:35, wrote its first port entry at
+about 00:58, ended its first pass at about 02:50 and its second at 04:53;
+clocks, sdc, constrained and exceptions then passed within a minute. Used
+memory, sampled each minute, reached 41.3 GB at 00:32, while the timing
+sessions were open, and stayed at about 22 GB through the audit; the
+largest single process held 19.8 GB (``/usr/bin/time``).
+
+================ ============================================================
+Check            B11 result
+================ ============================================================
+slack            36 of 36; clk_core +11.2 ps, clk_noc +3.5 ps at SS; hold
+                 +2.9 ps at FF (runs/signoff_b11_paths.txt, the same paths
+                 and figures as B9's, line for line)
+clocks           16 of 16; clock-pin slew at TT 43.0 ps (at most 60); port
+                 registers within 22.0 ps (clk_core, at most 44.6) and
+                 15.4 ps (clk_noc, at most 40) of the mean at SS
+sdc              23 of 23, with clk_core's 27.8 ps of setup uncertainty
+constrained      19 of 19; 83,830 timed endpoints; the resets are timed by
+                 set_max_delay alone
+exceptions       3 of 3; 13 exceptions, 3,424 excepted endpoints
+frozen           7 of 7: logic, pins, outline, clock tree, M8, V8, M9
+goals            5 of 5: B0's clk_core period of at most 0.8929 ns and the
+                 die area of 61,338.9 um2 (at most 61,339) among them
+ir               VDD 1.34%, VSS 1.47% (at most 2.5%)
+power            165.2 mW at TT on the bench workload
+bench, mutants   15 of 15 bench items; 26 of 30 and 19 of 20 mutants caught,
+                 control mutant 103 among those caught
+drc, lvs         128 of 640 windows, 87,973 markers in the 14 rules that
+                 are not judged; metal traced to the cells' pins
+rtl, equiv       978 of 59,805 compare points rest on 20,000 random cycles
+rebuilt          4 of 4: the committed LEF and Liberty of B0 equal those built
+================ ============================================================
+
+The survivors are mutants 1, 3, 13 and 26 of the whole draw and 110 of the
+control draw, as in run B10 (runs/run_verif.rst).
