@@ -97,7 +97,8 @@ branches 98.4% covered, 26 of 30 and 19 of 20 mutants.
 - signoff_a3.txt to signoff_b11.txt: each run's console
   output; signoff_a3_paths.txt, signoff_b3_paths.txt, signoff_a5_paths.txt,
   signoff_b6_paths.txt, signoff_b9_paths.txt and signoff_b11_paths.txt: the
-  worst path of each group per mode and corner.
+  worst path of each group per mode and corner; signoff_b11_memory.txt:
+  the machine's used memory during run B11.
 - clock_report_a0.txt, clock_report_b0.txt: the project's clock report on
   the final layouts.
 - signoff.csv: the figures of runs A5 (A0) and B11 (B0), written by

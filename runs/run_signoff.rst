@@ -462,9 +462,10 @@ ended after 4,320 s (mutants last; slack after 1,175 s, against 3,119 s in
 B9). The audit process started at 00:35, wrote its first port entry at
 about 00:58, ended its first pass at about 02:50 and its second at 04:53;
 clocks, sdc, constrained and exceptions then passed within a minute. Used
-memory, sampled each minute, reached 41.3 GB at 00:32, while the timing
-sessions were open, and stayed at about 22 GB through the audit; the
-largest single process held 19.8 GB (``/usr/bin/time``).
+memory, sampled each minute (runs/signoff_b11_memory.txt), reached 41,334
+MiB at 00:32, while the timing sessions were open, and stayed at about
+22,000 MiB through the audit; the largest single process held 19.8 GB
+(``/usr/bin/time``, 19,789,308 kB).
 
 ================ ============================================================
 Check            B11 result
