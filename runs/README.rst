@@ -82,7 +82,9 @@ round 1, its eqcheck and the round-change cases, passed all 22 steps in
 56.1 minutes beside run B9, and its round-1 DEF had the same sha256 as the
 build's. ``make ci-bench`` in a clean clone of commit f4d2703, with the
 restart run, passed in 18.7 minutes: 15 bench items, lines 98.5% and
-branches 98.4% covered, 26 of 30 and 19 of 20 mutants.
+branches 98.4% covered, 26 of 30 and 19 of 20 mutants. A CI trial of commit
+eef8cd0 (clean clone, empty HOME, ``.ci/run``), after run B11, passed all 22
+steps in 48.4 minutes (2,905 s) alone on the machine.
 
 2 Records
 =========
