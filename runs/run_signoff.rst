@@ -495,3 +495,55 @@ rebuilt          4 of 4: the committed LEF and Liberty of B0 equal those built
 
 The survivors are mutants 1, 3, 13 and 26 of the whole draw and 110 of the
 control draw, as in run B10 (runs/run_verif.rst).
+
+9 Run A7: release run of revision A0
+====================================
+
+Run A7 is the release run of revision A0: ``make signoff
+SIGNOFF_REVISIONS=a0 THREADS=8`` in a clean clone of commit d2d7e86, with
+the specification's lock beside it (lock 2 of 2). The target cleaned the
+build, built both revisions and their views at 8 threads (10:32 to 10:41
+UTC), ran ``signoff run signoff/ojai_vmw.toml --release -j 8`` (10:41 to
+12:59, 138 minutes) and then the project's own layout checks (12:59 to
+13:02). The sign-off run ended in ``SIGNOFF PASS`` with 30 checks
+passed; frozen, antenna, levels and faults had nothing to judge
+(runs/signoff_a7.txt). The own checks all passed: xcheck (0 unknown
+values in 2,061 core and 2,386 noc samples), scan-sim (16 chains, 19,457
+bits, no mismatch), clock-report and clock-report-b0 (6 of 6 each), formal
+(k-induction on smtbmc z3 and abc pdr), frozen-check and
+eco-changes-cases (runs/release_a7.txt).
+
+The run was alone on the machine until 12:29, when the build of a second
+clean clone of the same commit, for B0's release run B12, started beside
+its timing audit; that build's synthesized netlist, both final DEFs and the
+views compared equal (sha256) with A7's. Used memory reached 32,936 MB at
+10:49, while the timing sessions were open (runs/signoff_a7_memory.txt).
+Every check but the audit's four had ended after 2,635 s (mutants last);
+the audit's checks ended at 8,284 s. On this machine the run took about
+half as long as A5 (4 hours 7 minutes with 4 cores beside other work) and
+B11; its audit wrote 28 to 37 port entries a minute in its second pass,
+against 2 to 25 in runs B8 and B9.
+
+================ ============================================================
+Check            A7 result
+================ ============================================================
+slack            36 of 36; clk_core +16.2 ps, clk_noc +3.5 ps at SS; hold
+                 +3.1 ps at FF (runs/signoff_a7_paths.txt, the same paths
+                 and figures as A5's, line for line)
+clocks           16 of 16; clock-pin slew at TT 43.0 ps (at most 60); port
+                 registers within 22.0 ps of the mean at SS
+sdc              23 of 23
+constrained      19 of 19; 83,830 timed endpoints; the resets are timed by
+                 set_max_delay alone
+exceptions       3 of 3; 13 exceptions, 3,424 excepted endpoints
+goals            4 of 4; die area 61,338.9 um2
+ir               VDD 1.31%, VSS 1.44% (at most 2.5%)
+power            161.83 mW at TT on the bench workload
+bench, coverage  15 of 15 bench items; lines 98.5%, branches 98.4%
+mutants          26 of 30 and 19 of 20 caught; survivors 1, 3, 13 and 26 of
+                 the whole draw and 110 of the control draw, as in B11
+drc, lvs         128 of 640 windows, 88,038 markers in the 14 rules that
+                 are not judged; metal traced to the cells' pins
+rtl, equiv       984 of 59,805 compare points rest on 20,000 random cycles
+rebuilt          4 of 4: the committed LEF and Liberty of A0 equal those built
+================ ============================================================
