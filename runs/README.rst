@@ -120,4 +120,7 @@ steps in 48.4 minutes (2,905 s) alone on the machine.
 - run_eco_b0.rst: revision B0's ECO rounds (runs B0 r0 and B0 r1), their
   change counts, eqcheck and the worst hold at FF by path class.
 - views_manifest.txt: sizes and sha256 of the built views that are not
-  committed (GDS, netlist, SPEF, SDC), written by ``make views-manifest``.
+  committed (GDS, netlist, SPEF, SDC), written by ``make views-manifest``
+  in the clean clone of run A7 (commit d2d7e86) after that run; all but the
+  two GDS files, which carry their writing time, have the same sha256 as
+  the build of commit d10531a.
