@@ -82,10 +82,12 @@ L2    the ECO may touch the clock tree, macros and the       high     tree nets 
 L3    ECO rounds are not counted against their limits,       medium   one stage per round; changes counted against 5% and 2% of the     make b0-rounds (round table);             1 round: 0.44%,
       have no eqcheck and no TNS                                      round's instances, a stage over them deleted; eqcheck and         make eco-changes-cases (three spoiled     0.045%, eqcheck
                                                                       sign-off slack per round                                          copies)                                   pass, +11.2 ps
-L4    a whole run on B0 does not end within a session,       medium   B0's whole run started early in a session; make signoff runs      runs B9 and B11; memory sampled           B11 alone:
-      and make signoff runs both revisions in turn                    both release runs side by side, or one revision a session         by a watcher and in make signoff          4 h 39 min,
-                                                                      (``SIGNOFF_REVISIONS``)                                                                                     41.3 GB; open:
-                                                                                                                                                                                  both do not fit
+L4    a whole run on B0 does not end within a session,       medium   B0's whole run started early in a session; make signoff runs      runs B9 and B11; release runs A7 and      A7 138 min,
+      and make signoff runs both revisions in turn                    both release runs side by side, or one revision a session         B12 from clean clones, one after the      B12 182 min,
+                                                                      (``SIGNOFF_REVISIONS``)                                           other; memory sampled in make signoff     both PASS in
+                                                                                                                                                                                  one session;
+                                                                                                                                                                                  one call for
+                                                                                                                                                                                  both not run
 L5    mutant 103 survives at B0's period in Verilator        medium   a new bench run restarts 31 first writes of each of two           ``+test=restart`` in poppy and Verilator  caught at
                                                                       lines at the leaf, with the owner's write response held;          at both periods; mutants of sign-off      both periods;
                                                                       the other runs are unchanged                                      (run V4)                                  26 of 30,

@@ -7,7 +7,9 @@ controller, a hardened ASAP7 block that translates host requests into physical
 page entries through a three-level tree in DRAM. The chip places two copies,
 one per host complex. Revision A0 runs ``clk_core`` at 1.08 GHz (925.9 ps) and
 is signed off in run A5. Revision B0 runs it at 1.12 GHz (892.9 ps) on the same
-outline, pins and power grid, and is signed off in run B11. Both run ``clk_noc``
+outline, pins and power grid, and is signed off in run B11. Release 1.0 is
+the design of commit d2d7e86, whose release runs A7 (A0) and B12 (B0) from
+clean checkouts ended in ``SIGNOFF PASS`` with the same figures. Both run ``clk_noc``
 at 1.25 GHz (800 ps).
 
 1 Outline and pins
@@ -346,11 +348,6 @@ the top with the netlist and SPEF gives the exact figure.
 9 Known open items
 ==================
 
-- Release 1.0, the release run of both revisions from a clean checkout
-  (``make signoff``), has not been made. Both revisions are signed off by
-  whole runs with ``--record`` (A5 and B11), not yet with ``--release``
-  from a clean checkout; the two release runs do not fit in one session on
-  this machine and are to be made one revision a session (README section 3).
 - The walk state is kept in flops rather than in the context macros, 190 bits
   per context at about 1,450 cells each, so ``CONTEXTS`` stands at 32, the
   bottom of the accepted range (doc/spec.rst section 4.1).

@@ -70,6 +70,9 @@ B10    B0 r1    lock, design, bench, mutants (4bdfa63)                 4 passed;
 B11    B0 r1    whole run, with ``--record`` (40866ba), -j 8           30 passed, SIGNOFF PASS, 4 h 39 min
 A7     R6       release run: ``make signoff SIGNOFF_REVISIONS=a0``     30 passed, SIGNOFF PASS, 138 min;
                 from a clean clone of d2d7e86 (``--release``, -j 8)    own checks passed
+B12    B0 r1    release run: the steps of ``make signoff               31 passed, SIGNOFF PASS, 182 min;
+                SIGNOFF_REVISIONS=b0`` in a clean clone of d2d7e86     own checks passed
+                (``--release``, -j 8)
 ====== ======== ====================================================== =======================================
 
 Bench figures come from run A5: hit_per_kcycle 1000, hit_latency_cycles 5,
@@ -97,15 +100,16 @@ steps in 48.4 minutes (2,905 s) alone on the machine.
   at B0's period with trial V3, and the restart run V4 that catches it).
 - run_signoff.rst: the ring in the row, repair on the routed layout, B0, the
   split clock leaf, and the sign-off runs (R4 to R6, S1, A1 to A6, B1 to
-  B11; B0 is signed off by B11 in section 8; A0's release run A7 in
-  section 9).
-- signoff_a3.txt to signoff_b11.txt and signoff_a7.txt: each run's console
-  output; release_a7.txt: the end of A7's ``make signoff`` output (the
-  verdict and the project's own layout checks); signoff_a3_paths.txt, signoff_b3_paths.txt, signoff_a5_paths.txt,
+  B12; B0 is signed off by B11 in section 8; the release runs A7 and B12
+  in sections 9 and 10).
+- signoff_a3.txt to signoff_b12.txt: each run's console
+  output; release_a7.txt and release_b12.txt: the end of the release runs'
+  ``make signoff`` output (the verdict and the project's own layout checks); signoff_a3_paths.txt, signoff_b3_paths.txt, signoff_a5_paths.txt,
   signoff_b6_paths.txt, signoff_b9_paths.txt, signoff_b11_paths.txt and
-  signoff_a7_paths.txt: the worst path of each group per mode and corner;
-  signoff_b11_memory.txt and signoff_a7_memory.txt: the machine's used
-  memory during runs B11 and A7.
+  signoff_a7_paths.txt, signoff_b12_paths.txt: the worst path of each group
+  per mode and corner; signoff_b11_memory.txt, signoff_a7_memory.txt and
+  signoff_b12_memory.txt: the machine's used memory during runs B11, A7
+  and B12.
 - clock_report_a0.txt, clock_report_b0.txt: the project's clock report on
   the final layouts.
 - signoff.csv: the figures of runs A5 (A0) and B11 (B0), written by

@@ -547,3 +547,48 @@ drc, lvs         128 of 640 windows, 88,038 markers in the 14 rules that
 rtl, equiv       984 of 59,805 compare points rest on 20,000 random cycles
 rebuilt          4 of 4: the committed LEF and Liberty of A0 equal those built
 ================ ============================================================
+
+10 Run B12: release run of revision B0
+======================================
+
+Run B12 is the release run of revision B0, from a second clean clone of
+commit d2d7e86 with the specification's lock beside it. It ran the steps
+of ``make signoff SIGNOFF_REVISIONS=b0 THREADS=8`` one after another, by
+hand, so that its build could overlap A7's timing audit: the build
+(``make final b0 views views-b0 THREADS=8``, 12:29 to 12:57 UTC, beside A7;
+its netlist, both final DEFs and the views had the same sha256 as A7's),
+then, once A7's ``make signoff`` had ended, ``signoff run
+signoff/ojai_vmw_b0.toml --release -j 8`` with the recipe's memory
+sampler (13:02 to 16:05, 182 minutes), then the same own layout checks
+(16:05 to 16:08). The recipe's ``make clean`` was not run; the clone was
+new. The sign-off run ended in ``SIGNOFF PASS`` with 31 checks passed;
+antenna, levels and faults had nothing to judge (runs/signoff_b12.txt).
+The own checks all passed (runs/release_b12.txt). Used memory reached
+37,701 MB at 13:10 (runs/signoff_b12_memory.txt). Every check but the
+audit's four had ended after 3,021 s (mutants last).
+
+A7 and B12 together took 5 hours 36 minutes from A7's start (10:32) to
+B12's end (16:08), in one session.
+
+================ ============================================================
+Check            B12 result
+================ ============================================================
+slack            clk_core +11.2 ps, clk_noc +3.5 ps at SS; hold +2.9 ps at
+                 FF (runs/signoff_b12_paths.txt, the same paths and figures
+                 as B11's, line for line)
+clocks           clock-pin slew at TT 43.0 ps (at most 60); port registers
+                 within 22.0 ps of the mean at SS
+constrained      83,830 timed endpoints
+exceptions       13 exceptions, 3,424 excepted endpoints
+frozen           7 of 7: logic, pins, outline, clock tree, M8, V8, M9
+goals            5 of 5; die area 61,338.9 um2
+ir               VDD 1.34%, VSS 1.47% (at most 2.5%)
+power            165.2 mW at TT on the bench workload
+bench, coverage  lines 98.5%, branches 98.4%
+mutants          26 of 30 and 19 of 20 caught; survivors 1, 3, 13 and 26 of
+                 the whole draw and 110 of the control draw, as in B11
+drc, lvs         128 of 640 windows, 87,973 markers in the 14 rules that
+                 are not judged; metal traced to the cells' pins
+rtl, equiv       978 of 59,805 compare points rest on 20,000 random cycles
+rebuilt          4 of 4: the committed LEF and Liberty of B0 equal those built
+================ ============================================================
