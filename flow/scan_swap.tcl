@@ -53,12 +53,19 @@ foreach inst [$block getInsts] {
 global_connect
 puts "scan swap: $swapped flops, $inverted with an inverter on Q"
 
+# The output-enable stages of the reset synchronizers have an asynchronous
+# set or reset, which the kit's scan flop lacks, so they stay as they are.
 set left 0
+set enable_flops 0
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match DFFASRHQN* $master] && [regexp {u_rst_(core|noc)[./]u_en_(meta|sync)$} [$inst getName]]} {
+    incr enable_flops
+  } elseif {[regexp {^DFF} $master]} {
     incr left
   }
 }
 if {$left > 0} {
   error "$left flops have no scan twin"
 }
+puts "scan swap: $enable_flops output-enable flops stay out of the chains"

@@ -66,20 +66,42 @@ module ojai_vmw #(
 
   logic rst_core;
   logic rst_noc;
+  logic core_out_en;
+  logic noc_out_en;
 
   vmw_reset_sync u_rst_core (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
     .test_mode (test_mode),
-    .rst       (rst_core)
+    .rst       (rst_core),
+    .out_en    (core_out_en)
   );
 
   vmw_reset_sync u_rst_noc (
     .clk       (clk_noc),
     .rst_n     (rst_noc_n),
     .test_mode (test_mode),
-    .rst       (rst_noc)
+    .rst       (rst_noc),
+    .out_en    (noc_out_en)
   );
+
+  // Handshake outputs, low from the first edge of their domain's reset. The
+  // units see their own ungated handshakes, which the reset then clears.
+  logic unit_req_ready;
+  logic unit_rsp_valid;
+  logic unit_arvalid;
+  logic unit_rready;
+  logic unit_awvalid;
+  logic unit_wvalid;
+  logic unit_bready;
+
+  assign req_ready   = unit_req_ready & core_out_en;
+  assign rsp_valid   = unit_rsp_valid & core_out_en;
+  assign axi_arvalid = unit_arvalid & noc_out_en;
+  assign axi_rready  = unit_rready & noc_out_en;
+  assign axi_awvalid = unit_awvalid & noc_out_en;
+  assign axi_wvalid  = unit_wvalid & noc_out_en;
+  assign axi_bready  = unit_bready & noc_out_en;
 
   // --------------------------------------------------------------------------
   // Pass-through and zero detector
@@ -103,6 +125,8 @@ module ojai_vmw #(
   logic [8:0] zv_index;
   logic       zv_zero;
   logic       zv_pop;
+  logic [7:0] zv_own_tag;
+  logic       zv_own_held;
 
   vmw_zero u_zero (
     .clk      (clk_core),
@@ -114,7 +138,9 @@ module ojai_vmw #(
     .zv_tag   (zv_tag),
     .zv_index (zv_index),
     .zv_zero  (zv_zero),
-    .zv_pop   (zv_pop)
+    .zv_pop   (zv_pop),
+    .own_tag  (zv_own_tag),
+    .own_held (zv_own_held)
   );
 
   // --------------------------------------------------------------------------
@@ -173,13 +199,15 @@ module ojai_vmw #(
     .rst           (rst_core),
     .scan_en       (scan_en),
     .req_valid     (req_valid),
-    .req_ready     (req_ready),
+    .req_ready     (unit_req_ready),
     .req_data      (req_data),
     .zv_valid      (zv_valid),
     .zv_tag        (zv_tag),
     .zv_index      (zv_index),
     .zv_zero       (zv_zero),
     .zv_pop        (zv_pop),
+    .zv_own_tag    (zv_own_tag),
+    .zv_own_held   (zv_own_held),
     .fill_claim    (fill_claim),
     .lk1_valid     (lk1_valid),
     .lk1_bank      (lk1_bank),
@@ -365,7 +393,7 @@ module ojai_vmw #(
     .cpl_word  (cpl_word),
     .rsp_room  (rsp_room),
     .cpl_room  (cpl_room),
-    .rsp_valid (rsp_valid),
+    .rsp_valid (unit_rsp_valid),
     .rsp_ready (rsp_ready),
     .rsp_data  (rsp_data)
   );
@@ -401,27 +429,27 @@ module ojai_vmw #(
     .b_err       (b_err),
     .axi_up      (axi_up),
     .axi_flush   (axi_flush),
-    .axi_arvalid (axi_arvalid),
+    .axi_arvalid (unit_arvalid),
     .axi_arready (axi_arready),
     .axi_arid    (axi_arid),
     .axi_araddr  (axi_araddr),
     .axi_rvalid  (axi_rvalid),
-    .axi_rready  (axi_rready),
+    .axi_rready  (unit_rready),
     .axi_rid     (axi_rid),
     .axi_rdata   (axi_rdata),
     .axi_rresp   (axi_rresp),
-    .axi_awvalid (axi_awvalid),
+    .axi_awvalid (unit_awvalid),
     .axi_awready (axi_awready),
     .axi_awid    (axi_awid),
     .axi_awaddr  (axi_awaddr),
     .axi_awlen   (axi_awlen),
-    .axi_wvalid  (axi_wvalid),
+    .axi_wvalid  (unit_wvalid),
     .axi_wready  (axi_wready),
     .axi_wdata   (axi_wdata),
     .axi_wstrb   (axi_wstrb),
     .axi_wlast   (axi_wlast),
     .axi_bvalid  (axi_bvalid),
-    .axi_bready  (axi_bready),
+    .axi_bready  (unit_bready),
     .axi_bid     (axi_bid),
     .axi_bresp   (axi_bresp)
   );

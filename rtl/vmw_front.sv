@@ -22,6 +22,8 @@ module vmw_front
   input  logic [8:0]   zv_index,
   input  logic         zv_zero,
   output logic         zv_pop,
+  output logic [7:0]   zv_own_tag,
+  input  logic         zv_own_held,
 
   // map cache lookup
   input  logic         fill_claim,
@@ -324,8 +326,10 @@ module vmw_front
     end
   end
 
-  // Verdict of a WRITE page: a head of another tag or a lower index is
-  // discarded while the page waits; a missing one gives ORDER_ERROR.
+  // Verdict of a WRITE page: a head of a lower index, or of another tag while
+  // the store holds a verdict of the page's tag, is discarded while the page
+  // waits; a missing one gives ORDER_ERROR. A WRITE whose verdicts were all
+  // lost, as in a core reset, so discards none of the newer WRITEs' verdicts.
   logic need_verdict;
   logic vd_same_tag;
   logic vd_lower;
@@ -338,7 +342,8 @@ module vmw_front
   assign vd_same_tag  = zv_tag == sq_tag;
   assign vd_lower     = zv_index < sq_index;
   assign vd_match     = zv_valid & vd_same_tag & (zv_index == sq_index);
-  assign vd_discard   = zv_valid & (~vd_same_tag | vd_lower);
+  assign vd_discard   = zv_valid & (vd_same_tag ? vd_lower : zv_own_held);
+  assign zv_own_tag   = sq_tag;
 
   assign go_base    = sq_valid & ~fill_claim & rsp_room & ctx_room;
   assign kind_ready = (sq_kind != K_VOL_WRITE) | (cw_state == CW_ACK);
@@ -396,7 +401,9 @@ module vmw_front
       sweep_start <= 1'b0;
     end else begin
       sweep_start <= (init_state == I_START) | ((cw_state == CW_WRITE) & (vt_rdata[63:60] == 4'hf));
-      if (p2_valid | p3_valid) begin
+      // A descriptor taken into the sequencer is not yet in stage 2, and the
+      // one ahead may have just left for it, so the count starts again.
+      if (take | p2_valid | p3_valid) begin
         quiet <= '0;
       end else if (quiet != DRAIN_CYCLES) begin
         quiet <= quiet + 3'd1;

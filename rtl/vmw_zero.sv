@@ -14,7 +14,9 @@ module vmw_zero (
   output logic [7:0]   zv_tag,
   output logic [8:0]   zv_index,
   output logic         zv_zero,
-  input  logic         zv_pop
+  input  logic         zv_pop,
+  input  logic [7:0]   own_tag,
+  output logic         own_held
 );
 
   localparam int RUNS  = 32;
@@ -123,6 +125,7 @@ module vmw_zero (
   logic [8:0] run_first [RUNS];
   logic [9:0] run_len   [RUNS];
   logic [31:0] zero_bits [WORDS];
+  logic [RUNS-1:0] run_own;
 
   logic extend;
   logic open;
@@ -179,6 +182,10 @@ module vmw_zero (
     assign run_grow = extend & (run_newest == r);
     assign run_take = pop & (run_rd == r);
 
+    logic run_retire;
+
+    assign run_retire = retire & (run_rd == r);
+
     vmw_clock_gate u_gate (
       .clk     (clk),
       .en      (run_open | run_grow | run_take),
@@ -202,9 +209,23 @@ module vmw_zero (
       end
     end
 
+    // Run in the store
+    logic held;
+
+    always_ff @(posedge run_gclk) begin
+      if (rst) begin
+        held <= 1'b0;
+      end else if (run_open) begin
+        held <= 1'b1;
+      end else if (run_retire) begin
+        held <= 1'b0;
+      end
+    end
+
     assign run_tag[r]   = tag;
     assign run_first[r] = first;
     assign run_len[r]   = len;
+    assign run_own[r]   = held & (tag == own_tag);
   end
 
   // Zero bits, one clock gate per 32-bit word
@@ -240,5 +261,8 @@ module vmw_zero (
   assign zv_tag   = run_tag[run_rd];
   assign zv_index = run_first[run_rd];
   assign zv_zero  = zero_bits[bit_rd[8:5]][bit_rd[4:0]];
+
+  // Some run in the store carries the waiting page's tag
+  assign own_held = |run_own;
 
 endmodule

@@ -14,7 +14,8 @@
 //   +test=config             configuration with traffic, generation wrap
 //   +test=errors             AXI error responses, response back-pressure
 //   +test=reset              each reset in traffic, minimum resets at varied offsets,
-//                            a core reset with slow reads, resets in test mode
+//                            resets while handshake outputs are high, a core reset
+//                            with slow reads, resets in test mode
 //   +test=stress +seed=2     mixed traffic with AXI stalls, jitter and back-pressure
 //   +test=restart            first writes of a cached line that wait for its owner and
 //                            restart at the leaf, in every context
@@ -45,8 +46,8 @@ module ojai_vmw_tb;
 
   logic         clk_core   = 1'b0;
   logic         clk_noc    = 1'b0;
-  logic         rst_core_n = 1'b0;
-  logic         rst_noc_n  = 1'b0;
+  logic         rst_core_n = 1'b1;
+  logic         rst_noc_n  = 1'b1;
   logic         scan_en    = 1'b0;
   logic         test_mode  = 1'b0;
   logic [15:0]  scan_in    = '0;
@@ -206,6 +207,7 @@ module ojai_vmw_tb;
   int unsigned n_taken        = 0;
   int unsigned n_hit_window   = 0;
   bit         count_window    = 0;
+  longint     rsp_cycle[bit [16:0]];
 
   // req_ready seen high while a volume write waited behind earlier requests
   int         ready_vw_seq    = -1;
@@ -390,6 +392,7 @@ module ojai_vmw_tb;
           if (trace_rsp) $display("[%0.3f ns] RSP %s", $realtime, rsp_text(rsp_data));
           if ($isunknown(rsp_data)) fail("unknown bits in rsp_data");
           model.respond(rsp_data);
+          rsp_cycle[rsp_data[16:0]] = cycle;
           // the block returns every request ahead of a volume write before it
           // raises req_ready again; the margin covers the response FIFO
           if (rsp_seq >= 0) begin
@@ -474,6 +477,23 @@ module ojai_vmw_tb;
       finish_run();
     end
   endfunction
+
+  // No handshake output is high at an edge at which its reset port is low
+  always @(posedge clk_core) begin
+    if (!finished && rst_core_n === 1'b0) begin
+      if (req_ready !== 1'b0 || rsp_valid !== 1'b0)
+        fail($sformatf("core reset asserted at a clk_core edge: req_ready %b rsp_valid %b",
+                       req_ready, rsp_valid));
+    end
+  end
+
+  always @(posedge clk_noc) begin
+    if (!finished && rst_noc_n === 1'b0) begin
+      if ({axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready} !== 5'b0)
+        fail($sformatf("map-memory reset asserted at a clk_noc edge: arvalid %b awvalid %b wvalid %b rready %b bready %b",
+                       axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready));
+    end
+  end
 
   always @(negedge clk_core) begin
     if (!finished) begin
@@ -725,7 +745,9 @@ module ojai_vmw_tb;
     rst_noc_n = 1'b1;
   endtask
 
+  // both resets fall at power-up, ahead of the first clock edge
   task automatic initial_reset();
+    #0.05;
     rst_core_n = 1'b0;
     rst_noc_n = 1'b0;
     fork
@@ -1619,6 +1641,56 @@ module ojai_vmw_tb;
   // Test: configuration with traffic, generations
   // --------------------------------------------------------------------------
 
+  // Volume vol reaches generation 15 on tree A, then a one-page request of page
+  // P (mapped in A, zero in B) and a volume write to tree B are handed over on
+  // consecutive edges. The write wraps the generation, so it must wait for the
+  // page: its CONFIG_ACK comes after the page's response, and P read again at
+  // generation 15 is ZERO from tree B, not a stale line of tree A.
+  task automatic vw_behind_page(bit [7:0] vol, bit [1:0] op);
+    bit [27:0]  root_a = new_root();
+    bit [27:0]  root_b = new_root();
+    bit [31:0]  page = 32'd700;
+    bit [63:0]  entry_b = model.random_entry(0, 100, 0);
+    int         tp;
+    int         tv;
+    bit [7:0]   t;
+    vmw_req     rp;
+    vmw_req     rv;
+    vmw_pt_page data;
+
+    model.fill_leaf(root_a, vol, 512, 100, 0, 0);
+    model.fill_leaf(root_b, vol, 512, 0, 0, 0);
+    model.set_entry(root_b, vol, page, entry_b);
+    for (int k = 0; k < 15; k++) volume_write(vol, 1'b1, 32'd4096, root_a);
+    drain();
+    get_tag(tp);
+    if (op == OP_WRITE) begin
+      data = queue_pages(tp, 0, 1, 0);
+      pt_wait();
+      wait_cycles(12);
+    end
+    get_tag(tv);
+    rp = send(req_page(op, tp, vol, page, 1));
+    rv = send(req_volume_write(tv, vol, 1'b1, 32'd4096, root_b));
+    wait_done(rv);
+    wait_done(rp);
+    if (rv.accept_cycle != rp.accept_cycle + 1)
+      fail($sformatf("volume write behind a page: handshakes at cycles %0d and %0d, not consecutive",
+                     rp.accept_cycle, rv.accept_cycle));
+    if (!rsp_cycle.exists({9'd0, tv[7:0]}) || !rsp_cycle.exists({9'd0, tp[7:0]}))
+      fail("volume write behind a page: a response is missing");
+    else if (rsp_cycle[{9'd0, tv[7:0]}] < rsp_cycle[{9'd0, tp[7:0]}])
+      fail($sformatf("volume write behind a page: CONFIG_ACK at cycle %0d, %0d cycles before the page's response",
+                     rsp_cycle[{9'd0, tv[7:0]}],
+                     rsp_cycle[{9'd0, tp[7:0]}] - rsp_cycle[{9'd0, tv[7:0]}]));
+    for (int k = 0; k < 15; k++) volume_write(vol, 1'b1, 32'd4096, root_b);
+    read_wait(vol, page, 1, t);
+    expect_status(t, 0, ST_ZERO, "page read at generation 15 after a wrap behind its walk");
+    if (payload_of(t, 0) != entry_b)
+      fail($sformatf("page read after the wrap: payload %h, tree B holds %h", payload_of(t, 0), entry_b));
+    drain();
+  endtask
+
   task automatic test_config();
     bit [27:0] r10 = new_root();
     bit [27:0] r11 = new_root();
@@ -1673,6 +1745,10 @@ module ojai_vmw_tb;
     end
     drain();
     volume_read(8'd12);
+
+    // a volume write taken right behind a one-page miss, at the generation wrap
+    vw_behind_page(8'd16, OP_READ);
+    vw_behind_page(8'd17, OP_WRITE);
 
     // first writes across a volume write
     for (int k = 0; k < 8; k++) begin
@@ -1833,6 +1909,10 @@ module ojai_vmw_tb;
     int         ts;
     int         wait_ready_cycles;
     bit [7:0]   tg;
+    int         tw;
+    vmw_pt_page pw;
+    vmw_req     rs;
+    vmw_req     rw;
 
     reset_traffic(30);
     get_tag(ts);
@@ -1844,6 +1924,7 @@ module ojai_vmw_tb;
     core_reset_pulse(len, offset);
     @(tick);
     model.tag_used[ts] = 1;
+
     if (stale_check) begin
       for (int i = 0; i < 16; i++) model.set_entry(rst_root, 8'd14, i, model.random_entry(50, 30, 10));
     end
@@ -1851,6 +1932,11 @@ module ojai_vmw_tb;
     first_accept_after_reset = -1;
     get_tag(t);
     ra = send(req_volume_write(t, 8'd14, 1'b1, 32'h0001_0000, rst_root));
+    // a later WRITE whose page comes whole after the reset keeps its verdict
+    get_tag(tw);
+    pw = new_page(tw, 0, chance(50));
+    wait_cycles(20);
+    pt_q.push_back(pw);
     wait_done(ra, 4000);
     wait_ready_cycles = int'(ra.accept_cycle - core_release_at);
     $display("NOTE core reset: first access accepted %0d cycles after the reset rose",
@@ -1860,9 +1946,16 @@ module ojai_vmw_tb;
                      wait_ready_cycles));
     settle_after_core_reset();
     push_extents(24);
-    send_wait(req_page(OP_WRITE, ts, 8'd14, 2047, 1));
+    pt_wait();
+    wait_cycles(12);
+    rs = send(req_page(OP_WRITE, ts, 8'd14, 2047, 1));
+    rw = send(req_page(OP_WRITE, tw, 8'd14, 2046, 1));
+    wait_done(rs);
+    wait_done(rw);
     model.tag_used[ts] = 0;
     expect_status(ts, 0, ST_ORDER, "write whose data began before the core reset ended");
+    if (model.rsp_log.exists({tw[7:0], 9'd0}) && model.rsp_log[{tw[7:0], 9'd0}][20:17] == ST_ORDER)
+      fail("write whose data came whole after the core reset: ORDER_ERROR behind a cut page");
     if (stale_check) read_wait(8'd14, 0, 16, tg);
     reset_traffic(20);
     drain();
@@ -1890,6 +1983,71 @@ module ojai_vmw_tb;
     check_counters();
     reset_traffic(20);
     drain();
+  endtask
+
+  // Resets that fall while a handshake output is high: the block idle with
+  // req_ready high, a response held by rsp_ready low, and requests held by
+  // the slave on AR, AW and W. The edge monitors above judge each output.
+  task automatic core_reset_after_access();
+    int     t;
+    vmw_req r;
+    get_tag(t);
+    r = send(req_volume_write(t, 8'd14, 1'b1, 32'h0001_0000, rst_root));
+    wait_done(r, 4000);
+    settle_after_core_reset();
+    push_extents(16);
+  endtask
+
+  task automatic resets_at_handshakes();
+    vmw_req r;
+    int     n;
+
+    drain();
+    wait_ready();
+    if (req_ready !== 1'b1) fail("block idle without req_ready before a core reset");
+    core_reset_pulse(64, 0.43);
+    @(tick);
+    core_reset_after_access();
+
+    rsp_mode = 2;
+    read_pages(8'd14, rnd(2048), 2, r);
+    n = 0;
+    while (rsp_valid !== 1'b1 && n < 4000) begin
+      @(tick);
+      n++;
+    end
+    if (rsp_valid !== 1'b1) fail("no response held before a core reset");
+    core_reset_pulse(64, 0.17);
+    rsp_mode = 0;
+    @(tick);
+    core_reset_after_access();
+
+    // writes walk first, then wait on AW and W; reads then wait on AR
+    u_mem.aw_ready_pct = 0;
+    u_mem.w_ready_pct = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (verdict_room(2)) write_pages(8'd14, 2048 + rnd(2000), 2, 0, r);
+    end
+    n = 0;
+    while (axi_awvalid !== 1'b1 && n < 8000) begin
+      @(tick);
+      n++;
+    end
+    u_mem.ar_ready_pct = 0;
+    for (int k = 0; k < 8; k++) read_pages(8'd14, 4096 + rnd(1024), 1, r);
+    n = 0;
+    while (!(axi_arvalid === 1'b1 && axi_awvalid === 1'b1) && n < 8000) begin
+      @(tick);
+      n++;
+    end
+    if (axi_arvalid !== 1'b1 || axi_awvalid !== 1'b1)
+      fail("no read and write held by the slave before a map-memory reset");
+    noc_reset_pulse(64, 0.23);
+    u_mem.ar_ready_pct = 100;
+    u_mem.aw_ready_pct = 100;
+    u_mem.w_ready_pct = 100;
+    drain();
+    check_counters();
   endtask
 
   // A core reset while reads wait in a slow map memory: the port finishes
@@ -2007,6 +2165,7 @@ module ojai_vmw_tb;
     end
     check_counters();
 
+    resets_at_handshakes();
     core_reset_slow_memory();
     test_mode_resets();
     check_counters();

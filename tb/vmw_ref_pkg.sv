@@ -820,11 +820,20 @@ package vmw_ref_pkg;
       endcase
     endfunction
 
-    // returns 0 or 1 (the verdict's zero bit), or 2 when it is missing
+    // returns 0 or 1 (the verdict's zero bit), or 2 when it is missing; the
+    // oldest verdict is discarded while it has a lower index of the same tag,
+    // or another tag while a verdict of this tag is held
     function bit [3:0] take_verdict(bit [7:0] tag, int index);
+      bit held = 0;
+      foreach (vq[i]) if (vq[i].tag == tag) held = 1;
       while (vq.size() != 0) begin
-        verdict_t v = vq.pop_front();
-        if (v.tag == tag && v.index == index[8:0]) return {3'd0, v.zero};
+        verdict_t v = vq[0];
+        if (v.tag == tag && v.index == index[8:0]) begin
+          void'(vq.pop_front());
+          return {3'd0, v.zero};
+        end
+        if (v.tag == tag ? v.index < index[8:0] : held) void'(vq.pop_front());
+        else return 4'd2;
       end
       return 4'd2;
     endfunction

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 out=${LINT_DIR:-build/lint}
 mkdir -p "$out"
 models=(tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
-        tb/models/ICGx2_ASAP7_75t_L.sv tb/models/AND2x2_ASAP7_75t_L.sv)
+        tb/models/ICGx2_ASAP7_75t_L.sv tb/models/AND2x2_ASAP7_75t_L.sv tb/models/DFFASRHQNx1_ASAP7_75t_L.sv)
 failed=0
 
 # Hand-written RTL rules; the kit's macro and cell models are taken as given

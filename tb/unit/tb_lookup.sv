@@ -24,6 +24,8 @@ module tb_lookup;
   logic [8:0]   zv_index;
   logic         zv_zero;
   logic         zv_pop;
+  logic [7:0]   zv_own_tag;
+  logic         zv_own_held;
   logic         fill_claim;
   logic         lk1_valid;
   logic [1:0]   lk1_bank;
@@ -84,6 +86,7 @@ module tb_lookup;
     .clk (clk), .rst (rst), .scan_en (1'b0),
     .req_valid (req_valid), .req_ready (req_ready), .req_data (req_data),
     .zv_valid (zv_valid), .zv_tag (zv_tag), .zv_index (zv_index), .zv_zero (zv_zero), .zv_pop (zv_pop),
+    .zv_own_tag (zv_own_tag), .zv_own_held (zv_own_held),
     .fill_claim (fill_claim), .lk1_valid (lk1_valid), .lk1_bank (lk1_bank), .lk1_set (lk1_set),
     .lk2_vol (lk2_vol), .lk2_tag (lk2_tag), .lk3_gen (lk3_gen), .lk3_hit (lk3_hit),
     .lk3_entry (lk3_entry), .lk3_leaf (lk3_leaf), .lk3_perr (lk3_perr),
@@ -180,6 +183,10 @@ module tb_lookup;
     zv_tag   = 8'h00;
     zv_index = 9'h000;
     zv_zero  = 1'b0;
+    zv_own_held = 1'b0;
+    foreach (verdicts[i]) begin
+      if (verdicts[i].tag == zv_own_tag) zv_own_held = 1'b1;
+    end
     if (verdicts.size() != 0) begin
       zv_tag   = verdicts[0].tag;
       zv_index = verdicts[0].index;
@@ -633,6 +640,24 @@ module tb_lookup;
         check(f_status(got[i].word) == ST_ORDER_ERROR, "missing verdict gives ORDER_ERROR");
       end
     end
+    misses.delete();
+    got.delete();
+
+    // A write with no verdict in the store keeps another tag's verdicts
+    pops = 0;
+    verdicts.push_back('{tag: 8'h66, index: 9'd0, zero: 1'b1});
+    send(d_rw(OP_WRITE, 8'h65, 8'd1, 32'd230, 9'd1));
+    wait_rsp(1);
+    check(pops == 0 && verdicts.size() == 1, "another tag's verdict kept");
+    check(misses.size() == 0, "page without a verdict does not walk");
+    check(got.size() == 1 && f_status(got[0].word) == ST_ORDER_ERROR, "no verdict of its tag gives ORDER_ERROR");
+    misses.delete();
+    got.delete();
+    send(d_rw(OP_WRITE, 8'h66, 8'd1, 32'd231, 9'd1));
+    wait_rsp(1);
+    check(pops == 1 && verdicts.size() == 0, "kept verdict found by its own write");
+    check(misses.size() == 1 && misses[0].zero, "kept verdict travels with the miss");
+    exp_zeros += 1;
     misses.delete();
     got.delete();
 

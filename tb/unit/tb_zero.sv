@@ -22,6 +22,8 @@ module tb_zero;
   logic [8:0]   zv_index;
   logic         zv_zero;
   logic         zv_pop = 1'b0;
+  logic [7:0]   own_tag = '0;
+  logic         own_held;
 
   vmw_pass u_pass (
     .clk         (clk),
@@ -43,7 +45,9 @@ module tb_zero;
     .zv_tag   (zv_tag),
     .zv_index (zv_index),
     .zv_zero  (zv_zero),
-    .zv_pop   (zv_pop)
+    .zv_pop   (zv_pop),
+    .own_tag  (own_tag),
+    .own_held (own_held)
   );
 
   int errors = 0;
@@ -148,6 +152,23 @@ module tb_zero;
     end
   endtask
 
+  // The store reports a held tag for each run in it, and for no other
+  task automatic check_own_held(input string what);
+    bit held;
+    for (int t = 0; t < 256; t += 17) begin
+      own_tag = 8'(t);
+      held = 1'b0;
+      foreach (run_q[i]) begin
+        if (run_q[i].tag == 8'(t)) held = 1'b1;
+      end
+      #0.01;
+      check(own_held == held, $sformatf("%s: tag %h held %b, expected %b", what, t, own_held, held));
+    end
+    own_tag = run_q[0].tag;
+    #0.01;
+    check(own_held, $sformatf("%s: head tag %h not reported held", what, run_q[0].tag));
+  endtask
+
   // Drains the store and compares every verdict with the model
   task automatic drain_and_compare(input string what);
     int n = 0;
@@ -158,6 +179,7 @@ module tb_zero;
       check(zv_tag == run_q[0].tag && zv_index == 9'(run_q[0].first) && zv_zero == zero_q[0],
             $sformatf("%s: verdict %0d is %h/%0d/%0d, expected %h/%0d/%0d", what, n, zv_tag, zv_index, zv_zero,
                       run_q[0].tag, run_q[0].first, zero_q[0]));
+      check_own_held(what);
       zv_pop = 1'b1;
       @(negedge clk);
       zv_pop = 1'b0;

@@ -36,18 +36,26 @@ module vmw_axi_tb;
     end
   end
 
+  // The port's handshake gating is at the top level
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic core_out_en;
+  logic noc_out_en;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   vmw_reset_sync u_rst_core (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
     .test_mode (1'b0),
-    .rst       (rst_core)
+    .rst       (rst_core),
+    .out_en    (core_out_en)
   );
 
   vmw_reset_sync u_rst_noc (
     .clk       (clk_noc),
     .rst_n     (rst_noc_n),
     .test_mode (1'b0),
-    .rst       (rst_noc)
+    .rst       (rst_noc),
+    .out_en    (noc_out_en)
   );
 
   // --------------------------------------------------------------------------

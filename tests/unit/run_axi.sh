@@ -20,6 +20,7 @@ rtl/vmw_async_fifo.sv
 rtl/vmw_axi.sv
 tb/models/ICGx2_ASAP7_75t_L.sv
 tb/models/AND2x2_ASAP7_75t_L.sv
+tb/models/DFFASRHQNx1_ASAP7_75t_L.sv
 tb/unit/vmw_axi_tb.sv
 LIST
 
@@ -27,7 +28,7 @@ passed=0
 failed=0
 
 # Lint: every unit with the macro and clock gate models, then the testbench
-models="tb/models/ICGx2_ASAP7_75t_L.sv tb/models/AND2x2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+models="tb/models/ICGx2_ASAP7_75t_L.sv tb/models/AND2x2_ASAP7_75t_L.sv tb/models/DFFASRHQNx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
         tb/models/fakeram7_128x64.sv"
 units="rtl/vmw_sync.sv rtl/vmw_reset_sync.sv rtl/vmw_clock_gate.sv rtl/vmw_async_fifo.sv rtl/vmw_axi.sv
        rtl/vmw_sram_256x128.sv rtl/vmw_sram_256x64.sv rtl/vmw_sram_128x64.sv"
