@@ -19,7 +19,7 @@ export FLOW_SDC := $(FLOW_SDC_FILE)
 export THREADS
 
 .PHONY: all synth floorplan place cts groute route eco final views check-floorplan check-cases clean FORCE
-.PHONY: b0 b0-eco eqcheck-b0 layout-check eco-changes-cases frozen-check b0-rounds
+.PHONY: b0 b0-eco eqcheck-b0 layout-check layout-check-b0 slvt-check slvt-check-final eco-changes-cases frozen-check b0-rounds
 .PHONY: lint xcheck formal formal-cases reset-start unit bench mutants ci-bench early eqcheck scan-sim clock-report picture picture-place picture-units signoff ci
 all: place
 
@@ -195,6 +195,19 @@ check-floorplan: $(BUILD)/floorplan/floorplan.odb
 check-cases: $(BUILD)/floorplan/floorplan.odb
 	PNR_RUN="$(PNR_RUN)" sh scripts/check_cases.sh $<
 
+# SLVT share of the cells on A0's repaired layout and B0's last round,
+# then on both final layouts, each within the cap (scripts/cells.tcl). The
+# bad case must fail the check on A0's repaired layout.
+SLVT_CHECK = CHECK_DB=$(1) $(PNR_RUN) scripts/check_slvt.tcl
+slvt-check: $(BUILD)/eco/eco.odb $(B0_ECO_DB)
+	$(call SLVT_CHECK,$(BUILD)/eco/eco.odb)
+	$(call SLVT_CHECK,$(B0_ECO_DB))
+	PNR_RUN="$(PNR_RUN)" sh scripts/check_cases.sh $(BUILD)/eco/eco.odb scripts/check_slvt.tcl tests/cases/slvt_share.tcl
+
+slvt-check-final: $(FINAL_DB) $(B0_DB)
+	$(call SLVT_CHECK,$(FINAL_DB))
+	$(call SLVT_CHECK,$(B0_DB))
+
 # ----------------------------------------------------------------------------
 # Revision B0: rounds, their checks and the frozen macros
 # ----------------------------------------------------------------------------
@@ -204,6 +217,12 @@ b0-eco: $(B0_ECO_DB)
 # The handed-over round's netlist against the RTL
 eqcheck-b0: $(B0_ECO_DB)
 	BUILD=$(BUILD) CONTEXTS=$(CONTEXTS) RTL_FILES="$(RTL_FILES)" $(EQUIV_RUN) $(B0_ECO_DB:.odb=.v)
+
+# The handed-over round's router markers and slack at B0's period, against
+# the pending rows of B0's sign-off (ojai_vmw_b0); layout-check runs the bad
+# cases of both revisions.
+layout-check-b0: $(B0_ECO_DB)
+	python3 scripts/layout_check.py --eco-log $(B0_ECO_DB:.odb=.log) --design ojai_vmw_b0 --period $(B0_PERIOD)
 
 # The round-change check must fail on each spoiled copy of round 1's end
 # (tests/cases/eco_changes).
@@ -345,9 +364,9 @@ unit:
 	cd $(BUILD)/unit_lookup && $(CURDIR)/tests/unit/run_lookup.sh
 
 # Router violations and slack of the repaired layout, against the pending
-# list; each bad case under tests/cases must fail it.
+# list; each bad case of either revision under tests/cases must fail it.
 layout-check: $(BUILD)/eco/eco.odb
-	python3 scripts/layout_check.py --route-log $(BUILD)/route/route.log --eco-log $(BUILD)/eco/eco.log
+	python3 scripts/layout_check.py --route-log $(BUILD)/route/route.log --eco-log $(BUILD)/eco/eco.log --period $(A0_PERIOD)
 	sh scripts/check_layout_cases.sh
 
 # The last netlist that the flow has written, against the RTL
@@ -429,7 +448,7 @@ signoff:
 	done; \
 	kill $$sampler; \
 	echo "signoff: $(SIGNOFF_REVISIONS) took $$(( ($$(date +%s) - started) / 60 )) minutes, at most $$(sort -k2 -n $(SIGNOFF_DIR)/memory.txt | tail -1 | cut -d' ' -f2) MB used"; \
-	for check in xcheck scan-sim clock-report clock-report-b0 formal frozen-check eco-changes-cases; do \
+	for check in xcheck scan-sim clock-report clock-report-b0 formal frozen-check eco-changes-cases slvt-check-final; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -443,7 +462,7 @@ signoff:
 CI_STEPS := lint xcheck formal formal-cases reset-start unit ci-bench synth floorplan:synth place:floorplan \
             check-floorplan:floorplan check-cases:floorplan early:place cts:place groute:cts \
             route:groute eco:route layout-check:eco eqcheck:eco b0-eco:eco eqcheck-b0:b0-eco \
-            eco-changes-cases:b0-eco
+            eco-changes-cases:b0-eco layout-check-b0:b0-eco slvt-check:b0-eco
 
 ci:
 	@mkdir -p $(BUILD)

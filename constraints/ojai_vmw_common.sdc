@@ -84,10 +84,12 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
 set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks clk_core]
 
 # Reset inputs
-# The resets are asynchronous and carry no input delay. Each is bounded on all
-# of its paths: to its synchronizer's first stage, and through the test-mode
-# bypass, which synthesis merges with other logic so that case analysis alone
-# does not cut it.
+# The resets are asynchronous and carry no input delay, so each is bounded
+# from its port. The test-mode bypass is a kit cell (u_bypass in
+# vmw_reset_sync) whose output is constant while test_mode is 0, so in the
+# functional mode the bound ends at the synchronizer's first stage, at the
+# bypass cell's input, and at the set and reset pins of the output-enable
+# chain, through which the port also reaches the domain's handshake outputs.
 set_max_delay 800.0 -ignore_clock_latency -from [get_ports rst_core_n]
 # rst_noc_n is asynchronous to clk_noc, as above.
 set_max_delay 800.0 -ignore_clock_latency -from [get_ports rst_noc_n]

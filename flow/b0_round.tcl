@@ -98,8 +98,10 @@ puts "clock-tree cells unchanged: [llength $tree_masters]"
 report_design_area
 write_stage eco$round
 
+# The result takes the form of A0's repair log, which the layout check reads.
 extract_parasitics -for_timing {*}$extract_args
-puts "eco round $round end:"
+puts "eco round $round end, period of clk_core [get_property [get_clocks clk_core] period] ps"
+puts "eco result:"
 report_clock_slack
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/config.tcl
+source scripts/cells.tcl
 read_kit
 read_db $::env(CHECK_DB)
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
@@ -14,7 +15,6 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # Limits
 set utilization_range {0.55 0.72}
-set slvt_limit        0.28
 set cell_limit        156000
 set signal_top        M7
 set supply_layers     {M8 M9}
@@ -38,24 +38,8 @@ proc microns {value} {
 # Cells
 # ----------------------------------------------------------------------------
 
-set cell_area  0.0
-set macro_area 0.0
-set cells      0
-set slvt       0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE CORE_SPACER}} continue
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
-}
+set counts [count_cells]
+dict with counts {}
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
@@ -65,7 +49,7 @@ verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $low}] [expr {100 * $high}]]
 
 set share [expr {$cells ? double($slvt) / $cells : 0}]
-verdict slvt_share [expr {$share < $slvt_limit}] \
+verdict slvt_share [expr {$share <= $slvt_limit}] \
   [format "%d of %d cells (%.1f%%), limit %.0f%%" $slvt $cells [expr {100 * $share}] [expr {100 * $slvt_limit}]]
 
 verdict cell_count [expr {$cells <= $cell_limit}] "$cells cells, limit $cell_limit"
@@ -202,16 +186,22 @@ verdict routing_layers [expr {[llength $bad] == 0}] "signals up to $signal_top, 
 
 # Before stitching every flop must be a scan flop with 16 scan port pairs;
 # after it each scan input must reach its own scan output through SI and QN.
+# The two output-enable stages of each reset synchronizer have an
+# asynchronous set or reset, which the kit's scan flop lacks, and stay out.
 set plain 0
 set scan_flops 0
+set enable_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match DFF* $master]} {
+  if {[string match DFFASRHQN* $master] && [regexp {u_rst_(core|noc)[./]u_en_(meta|sync)$} [$inst getName]]} {
+    incr enable_flops
+  } elseif {[string match DFF* $master]} {
     incr plain
   } elseif {[string match SDFH* $master]} {
     incr scan_flops
   }
 }
+
 # The next scan flop behind a net, through the buffers that repair put in,
 # or else the scan output port that the net reaches
 proc next_in_chain {net} {
@@ -265,11 +255,11 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   }
 }
 if {$stitched == 0} {
-  set ok [expr {$chain == $scan_chains && $plain == 0 && [llength $bad] == 0}]
-  verdict scan_chains $ok "$chain scan port pairs, $scan_flops scan flops, $plain plain flops, not stitched yet"
+  set ok [expr {$chain == $scan_chains && $plain == 0 && $enable_flops == 4 && [llength $bad] == 0}]
+  verdict scan_chains $ok "$chain scan port pairs, $scan_flops scan flops, $plain plain flops, $enable_flops of 4 output-enable flops, not stitched yet"
 } else {
-  set ok [expr {$chains == $scan_chains && $stitched == $scan_flops && $plain == 0 && [llength $bad] == 0}]
-  verdict scan_chains $ok "$chains chains of $scan_chains, $stitched of $scan_flops scan flops stitched, $plain plain flops [lrange $bad 0 3]"
+  set ok [expr {$chains == $scan_chains && $stitched == $scan_flops && $plain == 0 && $enable_flops == 4 && [llength $bad] == 0}]
+  verdict scan_chains $ok "$chains chains of $scan_chains, $stitched of $scan_flops scan flops stitched, $plain plain flops, $enable_flops of 4 output-enable flops [lrange $bad 0 3]"
 }
 
 if {[llength $failures] > 0} {
