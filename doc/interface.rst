@@ -18,8 +18,11 @@ AXI4 map-memory port. The clocks are asynchronous to each other.
 =======
 
 All ports except clocks and resets are timed to the clock in the table below.
-Outputs come straight from registers. Inputs reach a register, or a FIFO's
-storage and flags, through a few gates within their budget.
+Outputs come straight from registers. A handshake output (``req_ready``,
+``rsp_valid``, and the valid and ready outputs of the AXI4 port) also passes one
+AND gate with a register of its reset's synchronizer (section 7). Inputs reach a
+register, or a FIFO's storage and flags, through a few gates within their
+budget.
 
 ============== ===== ======= ========= =====================================================
 Port           Dir   Width   Clock     Function
@@ -32,7 +35,7 @@ scan_en        in    1       clk_core  scan shift enable (0 in functional mode)
 test_mode      in    1       -         scan test mode, bypasses reset synchronizers (0 in functional mode)
 scan_in        in    16      both      scan chain inputs
 scan_out       out   16      both      scan chain outputs
-req_valid      in    1       clk_core  descriptor valid
+req_valid      in    1       clk_core  descriptor valid, free to fall before the handshake (only a descriptor handed over is taken)
 req_ready      out   1       clk_core  descriptor accepted when both are high
 req_data       in    128     clk_core  descriptor (section 3.1)
 pt_in_data     in    512     clk_core  host DMA write data
@@ -53,7 +56,9 @@ The AXI4 port is a master with 256-bit data. Signals that the function does not
 use are not ports, and take their AXI4 defaults at the slave: ARLEN is 0 (one
 beat), ARSIZE and AWSIZE are 32 bytes, and bursts are INCR. A response with
 ``resp[1]`` set (SLVERR or DECERR) is an error. Addresses are byte addresses and
-every read is one aligned 32-byte beat.
+every read is one aligned 32-byte beat. An entry write is also one aligned
+32-byte beat, addressed to the beat (``AWADDR[4:0]`` = 0) with the strobes of
+the entry's lane.
 
 3 Formats
 =========
@@ -62,7 +67,8 @@ every read is one aligned 32-byte beat.
 --------------
 
 A descriptor is one 128-bit transfer on ``req_data``. Fields not listed are
-reserved and ignored.
+reserved and ignored, and so is a listed field that the opcode does not use
+(for example the target and valid of a READ).
 
 =========== ============== =====================================================
 Bits        Field          Use
@@ -85,7 +91,8 @@ Packet                       Effect                                             
 ============================ ==================================================== =============
 CONFIG_WRITE, target 0       writes valid, size and root of a volume; advances    CONFIG_ACK
                              its generation
-CONFIG_WRITE, target 1       pushes ``extent`` onto the free ring                 CONFIG_ACK, or NO_SPACE when the ring is full
+CONFIG_WRITE, target 1       pushes ``extent`` onto the free ring, which holds    CONFIG_ACK, or NO_SPACE when the ring is full
+                             256 extents
 CONFIG_READ, target 0        reads a volume entry                                 CONFIG_ACK with the entry
 CONFIG_READ, target 2        reads status counter ``volume``                      CONFIG_ACK with the count
 other targets                none                                                 LENGTH_ERROR
@@ -98,12 +105,12 @@ other targets                none                                               
 Bits             Field          Use
 ================ ============== ==================================================
 7:0              tag            the descriptor's tag
-16:8             index          page index within the request, 0 to length - 1
+16:8             index          page index within the request, 0 to length - 1; 0 for a configuration packet
 20:17            status         section 3.3
 24:21            generation     volume generation (volume read), else 0
 25               valid          volume valid (volume read), else 0
 63:26            reserved       0
-127:64           payload        page entry for OK, UNMAPPED and ZERO (READ, WRITE); size in [95:64] and root in [123:96] (volume read); count (status read); else 0
+127:64           payload        page entry for OK, UNMAPPED and ZERO (READ, WRITE), but 0 for UNMAPPED when the leaf does not exist; size in [95:64] and root in [123:96] (volume read); count (status read); else 0
 ================ ============== ==================================================
 
 3.3 Status
@@ -154,6 +161,7 @@ leaf       LBA[8:0]         one page               [1:0] state, [29:2] physical 
 ========== ================ ====================== ==========================================
 
 The entry of level L at index I lies at byte address ``page * 4096 + I * 8``.
+Bits of root and directory entries other than [0] and [29:2] are ignored.
 Leaf states are 0 UNMAPPED, 1 MAPPED and 2 ZERO; state 3 is read as UNMAPPED.
 Entries that the block writes have bits [63:30] at 0. Entries that it reads are
 returned with all 64 bits as stored.
@@ -183,7 +191,7 @@ Page state found           Zero verdict     Outcome
 MAPPED                     any              OK with the entry; nothing is written
 ZERO                       zero             ZERO; nothing is written
 ZERO or UNMAPPED           not zero         an extent is taken from the free ring, the entry is written MAPPED; OK
-UNMAPPED                   zero             the entry is written ZERO, no extent is taken; ZERO
+UNMAPPED                   zero             the entry is written ZERO with page 0, no extent is taken; ZERO
 no leaf (directory empty)  any              a leaf is created first (section 4.3)
 root entry not valid       any              NO_DIRECTORY
 ========================== ================ =========================================================
@@ -199,19 +207,25 @@ leaf, writes it with zeros as one 128-beat burst, waits for its write response,
 then writes the link into the directory entry and waits again. The page is then
 written as in section 4.2. An error response on the zero burst ends the page
 with MEMORY_ERROR and the link is not written. A new leaf that takes the last
-extent leaves the page with NO_SPACE; the leaf stays linked.
+extent leaves a page that is not all zero with NO_SPACE, and the leaf stays
+linked. An all-zero page is written ZERO.
 
 4.4 Write-data order
 --------------------
 
 The data of every page precedes its WRITE descriptor, in the order of the
-descriptors, and its last beat is at least 8 ``clk_core`` cycles ahead of the
-descriptor's handshake. At most 512 pages, and at most 32 WRITE descriptors, may
-have data in the block ahead of their descriptors. Verdicts beyond either limit
-are lost. Every WRITE with a valid length consumes its pages' verdicts, also one
-that ends in RANGE_ERROR. A page whose tag and index differ from the oldest
-verdict discards older verdicts until it finds its own. A page whose verdict is
-missing returns ORDER_ERROR.
+descriptors and, within one WRITE, in index order. The last beat of a page is at
+least 8 ``clk_core`` cycles ahead of the descriptor's handshake. At most 512
+pages, and at most 32 WRITE descriptors, may have data in the block ahead of
+their descriptors. Verdicts beyond either limit are lost. Every WRITE with a
+valid length consumes its pages' verdicts, also one that ends in RANGE_ERROR.
+The verdicts of a WRITE that returns LENGTH_ERROR stay in the store, and count
+against both limits until a later WRITE discards them. A page whose tag and
+index differ from the oldest verdict discards older verdicts until it finds its
+own, as long as the store holds a verdict of the page's tag. A page whose
+verdict is missing returns ORDER_ERROR. A WRITE with no verdict left in the
+store, such as one whose data came before a core reset ended, so discards none
+of the verdicts of the WRITEs behind it.
 
 5 Errors
 ========
@@ -223,7 +237,8 @@ length 0, or 257 to 511      one LENGTH_ERROR, index 0; no verdict is consumed
 LBA + length > size          RANGE_ERROR for every page; the sum is formed in 33 bits
 volume not valid             RANGE_ERROR for every page
 root entry not valid         NO_DIRECTORY for each page of that root entry
-AXI error on a read          MEMORY_ERROR for the page; the cache is not filled
+AXI error on a read          MEMORY_ERROR for the page whose walk issued the read; the cache is not
+                             filled, and other pages that waited for the read walk the tree again
 AXI error on a write         MEMORY_ERROR; extents taken for the page are lost
 free ring empty              NO_SPACE for the page
 free ring full on a push     NO_SPACE for the push; the extent is dropped
@@ -241,7 +256,11 @@ The block gives the outcomes below wherever two requests meet on one page, line
 ==================================== ===============================================================
 Case                                 Outcome
 ==================================== ===============================================================
-two reads of one page or line        both return the same entry; one leaf read serves both
+two reads of one page or line        both return the same entry. A read that comes while the other
+                                     walks shares its leaf read, and one that comes once the map
+                                     cache holds the line hits. A read that comes between the
+                                     other's leaf beat and its cache fill walks the tree again
+                                     once the other is answered
 read and first write of one page     a read accepted after the write's response returns the new
                                      entry; a read accepted before it returns either entry
 two first writes of one page         one extent is taken; both return OK with that extent
@@ -250,7 +269,9 @@ two first writes into a missing leaf one leaf is created, with one extent for it
 write meeting a walk on its line     the write waits until the walk's cache fill is done, then
                                      reads the leaf entry again and decides
 volume write, traffic                the packet waits until every earlier request has returned,
-                                     with ``req_ready`` low, then takes effect
+                                     with ``req_ready`` low, then takes effect. Returned means that
+                                     the responses are written to the response FIFO, so they leave
+                                     ahead of the CONFIG_ACK even while ``rsp_ready`` is low
 free-ring push, traffic              the push takes effect at once, without waiting; an earlier
                                      write still in flight may take the pushed extent or may
                                      already have found the ring empty (the order is free)
@@ -266,7 +287,9 @@ response back-pressure               ``rsp_ready`` low stops the response FIFO; 
 ========
 
 Both resets are asynchronous inputs, synchronized inside the block, and the
-clocks must run while they are asserted.
+clocks must run while they are asserted. At power-up both must be asserted,
+each for at least its minimum, in either order or together. The block is ready
+when ``req_ready`` rises.
 
 ============ ============================= ============================================================
 Reset        Minimum assertion             Effect
@@ -275,14 +298,19 @@ rst_core_n   64 ``clk_core`` cycles        clears the core logic and drops unans
                                            map-memory side finishes the bursts that it started and drops
                                            their responses; the volume table and map cache are cleared
                                            (256 cycles); ``req_ready`` rises only after that
-rst_noc_n    64 ``clk_noc`` cycles         clears the map-memory side; walks and allocations in flight
-                                           end with MEMORY_ERROR, extents taken for them are lost; new
-                                           walks wait until the port is back
+rst_noc_n    64 ``clk_noc`` cycles         clears the map-memory side. At most 9 ``clk_core`` cycles
+                                           after ``rst_noc_n`` falls (11 if the synchronizers resolve
+                                           late), every page with a map-memory read or write queued
+                                           or outstanding ends with MEMORY_ERROR, and extents taken
+                                           for it are lost. Every other page, also one accepted
+                                           later, waits until the port is back and finishes normally
 ============ ============================= ============================================================
 
 While a reset is asserted, no port behind it accepts a transfer: ``req_ready``
 and ``rsp_valid`` are low during a core reset, and every AXI valid and ready
-output is low during a map-memory reset.
+output is low during a map-memory reset. Each of these outputs falls as its
+reset input falls, so it is low at every clock edge at which that input is low,
+and rises no earlier than two edges of its clock after the reset ends.
 
 The slave on the AXI4 port must be reset together with ``rst_noc_n`` and drop
 every transaction that was outstanding, because the block reuses read IDs
@@ -290,7 +318,9 @@ afterwards.
 
 The pass-through keeps flowing during either reset. After a core reset the zero
 detector discards beats until the next start of page, so a WRITE whose data
-began before the reset ended returns ORDER_ERROR for that page.
+began before the reset ended returns ORDER_ERROR for that page. A page whose
+first beat comes after the first ``clk_core`` edge that follows the rise of
+``rst_core_n`` gets its verdict.
 
 8 Status counters
 =================
@@ -301,9 +331,14 @@ The counters are 32 bits, wrap, and clear on a core reset.
 Number Counter          Counts
 ====== ================ ==================================================
 0      hits             pages answered from the map cache
-1      walks            walks started
+1      walks            walks started, one for each context that begins to read the tree,
+                        after its miss or again at a restart. A page that attaches to a
+                        walk in flight and takes its entry starts none, and counts in
+                        neither counter 0 nor counter 1
 2      allocations      extents taken from the free ring
 3      parity errors    cache words found with bad parity
 4      zero pages       WRITE pages with an all-zero verdict that pass the range and verdict checks
 5      free extents     extents in the free ring (a level, not a count)
 ====== ================ ==================================================
+
+A status read of counter 6 to 255 returns CONFIG_ACK with 0.

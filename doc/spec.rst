@@ -11,7 +11,7 @@ three-level tree in DRAM, allocates a page on its first write, and marks
 all-zero pages without allocation. The controller places two copies, one per
 host complex. The external behaviour is given in the interface document; this
 document gives the units, pipeline, memories, floorplan, clocking and power
-that implement it. Where it differs from the architecture plan, section 12
+that implement it. Where it differs from the architecture plan, section 11
 lists the difference.
 
 1.1 Units
@@ -262,8 +262,10 @@ The detector watches pass-through stage 1. It ORs each beat in two pipelined
 cycles and accumulates a page from start to end. The verdict store holds one
 zero bit per page for 512 pages and a FIFO of 32 runs (tag, first index,
 count). A page that continues the newest run extends it; any other starts a
-run. The front end sees the oldest verdict (tag, index, zero) and pops it.
-After a core reset the detector discards beats until the next start of page.
+run. The front end sees the oldest verdict (tag, index, zero) and pops it,
+and each run carries a held flag, so the store also tells the front end whether
+any run holds the tag of the WRITE page that waits. After a core reset the
+detector discards beats until the next start of page.
 
 6 Responses
 ===========
@@ -308,6 +310,13 @@ a synchronous reset, so every flop can be a scan flop. In test mode the
 synchronizer passes the port reset through. ``vmw_clock_gate`` opens while its
 domain's reset is asserted, so every gated flop sees the reset.
 
+The synchronized reset acts two edges late, so ``vmw_reset_sync`` also holds a
+second two-stage chain of the kit's flops with asynchronous set and reset
+(DFFASRHQNx1). The port reset clears it at once and the clock releases it two
+edges after the reset ends. Its output gates the domain's handshake outputs,
+which are low at every edge at which the reset port is low. These four flops
+are the only ones that stay out of the scan chains.
+
 8 Size
 ======
 
@@ -317,8 +326,12 @@ cells: its 190 bits of walk state in flops (section 4.1), the lane select of
 its entry, two key compares and its state machine. At 32 contexts, the bottom of the accepted range, the
 block gave 77,057 cells (walk engine 45,123), the nearest to the planned
 78,000, so ``CONTEXTS`` is 32. The miss benchmark is normalized to the number
-of contexts, so its target does not move. The frozen RTL synthesizes to the
-cells in the following table (run R5).
+of contexts, so its target does not move. Its bound is ``CONTEXTS`` walks per
+round trip. The round trip is the mean, over the walks of the run, of the
+memory time of a walk's three reads, each read counted at the port from its AR
+handshake to its R handshake. The figure is the walks answered per ``clk_core``
+cycle times that round trip, divided by ``CONTEXTS``. The frozen RTL synthesizes
+to the cells in the following table (run R5).
 
 =============== ======== ========
 Unit            Cells    Flops
@@ -355,7 +368,8 @@ clk_core B0        892.9       27.8 ps           8 ps
 clk_noc  A0, B0    800.0       24.0 ps           8 ps
 ======== ========= =========== ================= ================
 
-Every flop becomes a scan flop after the floorplan. Sixteen chains are
+Every flop but the four output-enable flops of section 7.2 becomes a scan
+flop after the floorplan. Sixteen chains are
 stitched by location after a first placement: chains 0 to 14 hold the
 ``clk_core`` flops and chain 15 the ``clk_noc`` flops. ``test_mode`` passes
 the port resets around their synchronizers, and ``scan_en`` opens every clock
