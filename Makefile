@@ -20,7 +20,7 @@ export THREADS
 
 .PHONY: all synth floorplan place cts groute route eco final views check-floorplan check-cases clean FORCE
 .PHONY: b0 b0-eco eqcheck-b0 layout-check layout-check-b0 slvt-check slvt-check-final eco-changes-cases frozen-check b0-rounds
-.PHONY: lint xcheck formal formal-cases reset-start unit bench mutants ci-bench early eqcheck scan-sim clock-report picture picture-place picture-units signoff ci
+.PHONY: lint xcheck formal formal-cases reset-start unit bench-contexts bench mutants ci-bench early eqcheck scan-sim clock-report picture picture-place picture-units signoff ci
 all: place
 
 # ----------------------------------------------------------------------------
@@ -357,6 +357,13 @@ reset-start:
 formal-cases:
 	SBY=$(SBY) scripts/formal_cases.sh $(abspath $(BUILD))/formal_cases
 
+# The walk rate with the most contexts that the specification accepts, at a
+# read latency of 120 clk_noc cycles, in a bench built for it. It misses the
+# target (README section 2), so CI does not run it.
+bench-contexts:
+	CONTEXTS=100 BENCH_BUILD=$(BUILD)/bench_contexts THREADS=$(THREADS) \
+	  tests/run_bench.sh verilator "+test=misses +contexts=100 +lines=2400 +read_ns=96"
+
 unit:
 	BUILD_DIR=$(BUILD)/unit_axi tests/unit/run_axi.sh
 	tests/unit/run_walk.sh $(abspath $(BUILD))/unit_walk
@@ -472,4 +479,4 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/final
 	rm -rf $(B0_DIR)
 	rm -rf $(BUILD)/views $(BUILD)/equiv $(BUILD)/lint $(BUILD)/xcheck $(BUILD)/formal $(BUILD)/formal_cases $(BUILD)/reset_start $(BUILD)/scan_sim
-	rm -rf $(BUILD)/clock_report $(BUILD)/unit_axi $(BUILD)/unit_walk $(BUILD)/unit_lookup
+	rm -rf $(BUILD)/clock_report $(BUILD)/unit_axi $(BUILD)/unit_walk $(BUILD)/unit_lookup $(BUILD)/bench_contexts

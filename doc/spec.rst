@@ -110,7 +110,7 @@ Bits    Field         Use
 127     parity        even parity over bits 126:1
 ======= ============= ===================================================
 
-Fills and allocation updates pass through one ordered queue of four entries.
+Fills and allocation updates pass through one ordered queue of eight entries.
 Each takes the macros for a read of the set in all 16 macros (edge A), leaves
 edge A + 1 free for a lookup, and writes at edge A + 2. The way chosen is the
 one in which any bank holds the line (valid, same volume and tag, parity
@@ -328,9 +328,13 @@ block gave 77,057 cells (walk engine 45,123), the nearest to the planned
 78,000, so ``CONTEXTS`` is 32. The miss benchmark is normalized to the number
 of contexts, so its target does not move. Its bound is ``CONTEXTS`` walks per
 round trip. The round trip is the mean, over the walks of the run, of the
-memory time of a walk's three reads, each read counted at the port from its AR
-handshake to its R handshake. The figure is the walks answered per ``clk_core``
-cycle times that round trip, divided by ``CONTEXTS``. The frozen RTL synthesizes
+memory time of a walk's three reads, each read counted from its AR handshake to
+the time at which the map memory has its data, so a beat held back by
+``axi_rready`` counts as the block's time. The figure is the walks answered per
+``clk_core`` cycle times that round trip, divided by ``CONTEXTS``. The bench
+measures it with the map memory always ready and a fixed read latency: 100 ns
+for the build's 32 contexts, and 96 ns (120 ``clk_noc`` cycles) in the run at
+100 contexts (``make bench-contexts``). The frozen RTL synthesizes
 to the cells in the following table (run R5).
 
 =============== ======== ========

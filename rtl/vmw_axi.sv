@@ -82,9 +82,11 @@ module vmw_axi (
   logic [6:0]   arq_id;
   logic [39:0]  arq_addr;
 
+  // Eight entries cover the pointers' trip through both synchronizers, so
+  // that the read requests can leave at one a cycle.
   vmw_async_fifo #(
     .WIDTH (47),
-    .DEPTH (4)
+    .DEPTH (8)
   ) u_arq (
     .wclk    (clk_core),
     .wrst    (rst_core),

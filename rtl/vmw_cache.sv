@@ -33,7 +33,8 @@ module vmw_cache (
   output logic         cache_idle
 );
 
-  localparam int QDEPTH = 4;
+  localparam int QDEPTH = 8;
+  localparam int QBITS  = $clog2(QDEPTH);
 
   typedef enum logic [2:0] {
     ST_IDLE,
@@ -60,11 +61,11 @@ module vmw_cache (
   queue_entry_t queue [QDEPTH];
   queue_entry_t head;
   queue_entry_t push_entry;
-  logic [1:0]   q_wr;
-  logic [1:0]   q_rd;
-  logic [2:0]   q_count;
-  logic [2:0]   q_count_next;
-  logic         q_pop;
+  logic [QBITS-1:0] q_wr;
+  logic [QBITS-1:0] q_rd;
+  logic [QBITS:0]   q_count;
+  logic [QBITS:0]   q_count_next;
+  logic             q_pop;
 
   state_t state;
   state_t state_next;
@@ -72,9 +73,11 @@ module vmw_cache (
   assign push_entry = '{fill: cq_fill, ctx: cq_ctx, vol: cq_vol, lba: cq_lba, gen: cq_gen,
                         leaf: cq_leaf, line: cq_line};
 
-  // Every cq_valid is taken. cq_ready stays high only while two entries or
-  // fewer are held, so a push made in the cycle after cq_ready falls, by a
-  // pusher that sees it one cycle late, still finds a free entry.
+  // Every cq_valid is taken. cq_ready stays high only while QDEPTH - 2
+  // entries or fewer are held, so a push made in the cycle after cq_ready
+  // falls, by a pusher that sees it one cycle late, still finds a free entry.
+  // The queue holds a burst of leaf beats, each of which would otherwise
+  // stop the read return path while it waits.
   for (genvar q = 0; q < QDEPTH; q++) begin : g_queue
     logic queue_gclk;
 
@@ -96,7 +99,7 @@ module vmw_cache (
   end
 
   assign q_pop        = state == ST_WRITE;
-  assign q_count_next = q_count + {2'd0, cq_valid} - {2'd0, q_pop};
+  assign q_count_next = q_count + (QBITS + 1)'(cq_valid) - (QBITS + 1)'(q_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -105,10 +108,10 @@ module vmw_cache (
       q_count  <= '0;
       cq_ready <= 1'b0;
     end else begin
-      q_wr     <= q_wr + {1'b0, cq_valid};
-      q_rd     <= q_rd + {1'b0, q_pop};
+      q_wr     <= q_wr + QBITS'(cq_valid);
+      q_rd     <= q_rd + QBITS'(q_pop);
       q_count  <= q_count_next;
-      cq_ready <= q_count_next <= 3'd2;
+      cq_ready <= q_count_next <= (QBITS + 1)'(QDEPTH - 2);
     end
   end
 
@@ -131,7 +134,7 @@ module vmw_cache (
       ST_IDLE: begin
         if (sweep_request) begin
           state_next = ST_SWEEP;
-        end else if (q_count != 3'd0) begin
+        end else if ((q_count != '0) | cq_valid) begin
           state_next = ST_READ;
         end
       end
@@ -144,7 +147,7 @@ module vmw_cache (
       ST_WRITE: begin
         if (sweep_request) begin
           state_next = ST_SWEEP;
-        end else if (q_count > 3'd1) begin
+        end else if ((q_count > (QBITS + 1)'(1)) | cq_valid) begin
           state_next = ST_READ;
         end else begin
           state_next = ST_IDLE;
@@ -185,14 +188,13 @@ module vmw_cache (
     end
   end
 
-  assign cache_idle = (state == ST_IDLE) & (q_count == 3'd0);
+  assign cache_idle = (state == ST_IDLE) & (q_count == '0);
 
-  // Head entry, held from the read to the write. An entry pushed during the
-  // write of the one before waits for the next idle cycle, so the entry read
-  // here is always stored already.
+  // Head entry, held from the read to the write. An entry pushed in the
+  // same cycle is not stored yet, so the only one left is taken from the push.
   always_ff @(posedge clk) begin
     if (state_next == ST_READ) begin
-      head <= queue[q_rd + {1'b0, q_pop}];
+      head <= (q_count == (QBITS + 1)'(q_pop)) ? push_entry : queue[q_rd + QBITS'(q_pop)];
     end
   end
 

@@ -2,11 +2,15 @@
 // ojai_vmw_tb.sv : self-checking top-level testbench
 // ============================================================================
 //
-// Runs, one plusargs entry each (+period_ns=<clk_core period> is added last;
-// +contexts=N gives the design's CONTEXTS to the walk-rate figure, 96 if absent):
+// Runs, one plusargs entry each (+period_ns=<clk_core period> is added last).
+// The parameter CONTEXTS builds the block with that many walk contexts; a
+// +contexts=N that differs from it fails the run. The misses run takes
+// +lines=N (1536 if absent) and +read_ns=T, the slave's read latency (100 if absent):
 //   +test=workload +seed=1 +contexts=32   hit, miss and mixed phases, pass-through on every cycle
 //   +test=hits               warmed cache, long READ hit stream, hit latency
 //   +test=misses +contexts=32             all-miss READs to distinct lines, walk rate
+//   +test=misses +contexts=100 +lines=2400 +read_ns=96
+//                            the same with CONTEXTS = 100, built apart
 //   +test=range              range check edges, lengths, targets, counters
 //   +test=order              pass-through bits, verdict order, 512 pages ahead
 //   +test=alloc              allocation races, leaf creation in every context, cached
@@ -20,7 +24,9 @@
 //   +test=restart            first writes of a cached line that wait for its owner and
 //                            restart at the leaf, in every context
 
-module ojai_vmw_tb;
+module ojai_vmw_tb #(
+  parameter int CONTEXTS = 32
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -33,7 +39,8 @@ module ojai_vmw_tb;
 
   string       test        = "workload";
   int unsigned seed        = 1;
-  int          contexts    = 96;
+  int          contexts    = CONTEXTS;
+  int          miss_lines  = 1536;
   real         core_period = 0.9259;
   real         noc_period  = 0.8;
   longint      max_cycles  = 200000;
@@ -105,7 +112,9 @@ module ojai_vmw_tb;
     end
   end
 
-  ojai_vmw dut (
+  ojai_vmw #(
+    .CONTEXTS (CONTEXTS)
+  ) dut (
     .clk_core    (clk_core),
     .clk_noc     (clk_noc),
     .rst_core_n  (rst_core_n),
@@ -900,6 +909,10 @@ module ojai_vmw_tb;
     int unsigned rsp_end;
     int unsigned rbeat_start;
     int unsigned rbeat_end;
+    int unsigned offer_start;
+    int unsigned offer_end;
+    int unsigned refuse_start;
+    int unsigned refuse_end;
     longint      noc_start;
     longint      noc_end;
     int unsigned taken0;
@@ -930,11 +943,15 @@ module ojai_vmw_tb;
         w_start = cycle;
         rsp_start = n_taken;
         rbeat_start = u_mem.n_r;
+        offer_start = u_mem.n_r_offered;
+        refuse_start = u_mem.n_r_refused;
         noc_start = u_mem.cycles;
         while (issued < lines) @(tick);
         w_end = cycle;
         rsp_end = n_taken;
         rbeat_end = u_mem.n_r;
+        offer_end = u_mem.n_r_offered;
+        refuse_end = u_mem.n_r_refused;
         noc_end = u_mem.cycles;
       end
     join
@@ -947,8 +964,9 @@ module ojai_vmw_tb;
     fig_miss_pct = int'($floor(100.0 * rate * mean_rt / real'(contexts)));
     $display("NOTE misses: %0d walks in %0d cycles, mean walk round trip %0.1f cycles, %0d contexts",
              rsp_end - rsp_start, w_end - w_start, mean_rt, contexts);
-    $display("NOTE R channel busy %0.3f beats per clk_noc cycle", real'(rbeat_end - rbeat_start) /
-             real'(noc_end - noc_start));
+    $display("NOTE R channel busy %0.3f beats per clk_noc cycle, rready low in %0d of %0d offers",
+             real'(rbeat_end - rbeat_start) / real'(noc_end - noc_start), refuse_end - refuse_start,
+             offer_end - offer_start);
     if (fig_miss_pct < 85)
       fail($sformatf("walk rate %0d%% of contexts over round trip, below 85", fig_miss_pct));
   endtask
@@ -2309,8 +2327,12 @@ module ojai_vmw_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("contexts=%d", contexts));
+    void'($value$plusargs("lines=%d", miss_lines));
+    void'($value$plusargs("read_ns=%f", u_mem.read_ns));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     trace_rsp = $test$plusargs("trace_rsp");
+    if (contexts != CONTEXTS)
+      fail($sformatf("+contexts=%0d, but the block is built with %0d contexts", contexts, CONTEXTS));
     rng_seed(seed);
     model = new(u_mem.dram);
     u_mem.model = model;
@@ -2335,8 +2357,8 @@ module ojai_vmw_tb;
         print_figures();
       end
       "misses": begin
-        build_cold(1536);
-        phase_misses(1536);
+        build_cold(miss_lines);
+        phase_misses(miss_lines);
         print_figures();
       end
       "range":  test_range();

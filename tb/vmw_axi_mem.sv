@@ -67,6 +67,8 @@ module vmw_axi_mem (
   int unsigned n_aw         = 0;
   int unsigned n_b          = 0;
   real         read_ns_sum  = 0.0;
+  int unsigned n_r_offered  = 0;
+  int unsigned n_r_refused  = 0;
   int unsigned ar_count[bit [34:0]];
   int unsigned reset_age    = 0;
   int unsigned max_reads    = 0;
@@ -260,10 +262,16 @@ module vmw_axi_mem (
           end
         end
       end
+      // A read's memory time is its latency alone. The wait for rready is
+      // the block's, and so is a wait behind a beat that rready holds back.
       rvalid = (r_cur != null);
+      if (rvalid) begin
+        n_r_offered++;
+        if (!rready) n_r_refused++;
+      end
       if (rvalid && rready) begin
         if (trace) $display("[%0.3f ns] R id %0d resp %0d data %h", $realtime, rid, rresp, rdata);
-        read_ns_sum += $realtime - r_cur.t_ar;
+        read_ns_sum += r_cur.due - r_cur.t_ar;
         n_r++;
         r_cur = null;
       end

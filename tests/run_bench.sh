@@ -7,7 +7,8 @@
 #   RUN is one plusargs entry, for example "+test=alloc" or "+test=stress +seed=2";
 #   with none given, every run of the sign-off list is taken.
 # Environment: BENCH_BUILD (build folder, default build/bench), PERIOD_NS (clk_core
-# period, default 0.9259), THREADS (build threads, default 3).
+# period, default 0.9259), THREADS (build threads, default 3), CONTEXTS (walk
+# contexts of the block, default 32).
 
 set -u
 cd "$(dirname "$0")/.."
@@ -35,6 +36,7 @@ fi
 build=${BENCH_BUILD:-build/bench}
 period=${PERIOD_NS:-0.9259}
 threads=${THREADS:-3}
+contexts=${CONTEXTS:-32}
 mkdir -p "$build/logs"
 
 # file list: package first, then the RTL, the macro models and the bench
@@ -69,7 +71,7 @@ status=0
 if [ "$tool" = verilator ] || [ "$tool" = both ]; then
   echo "building the bench in Verilator"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-       -f "$files" --top-module ojai_vmw_tb -Mdir "$build/verilator" -o sim -j "$threads" \
+       -GCONTEXTS="$contexts" -f "$files" --top-module ojai_vmw_tb -Mdir "$build/verilator" -o sim -j "$threads" \
        > "$build/logs/verilator_build.log" 2>&1; then
     echo "Verilator build failed: $build/logs/verilator_build.log"
     exit 1
@@ -94,7 +96,7 @@ if [ "$tool" = poppy ] || [ "$tool" = both ]; then
   for run in "${runs[@]}"; do
     log="$build/logs/poppy_$(name_of "$run").log"
     # shellcheck disable=SC2086
-    poppy sim -f "$files" --top ojai_vmw_tb --seed 1 --build-threads "$threads" $run \
+    poppy sim -f "$files" --top ojai_vmw_tb -G CONTEXTS="$contexts" --seed 1 --build-threads "$threads" $run \
       +period_ns="$period" > "$log" 2>&1
     verdict=$(judge "$log")
     [ "$verdict" = PASS ] || status=1

@@ -382,6 +382,7 @@ module tb_lookup;
   bit          continuous;
   bit          ready_seen;
   int          dones = 0;
+  int          pushes;
 
   always @(posedge clk) begin
     if (cq_done_valid) begin
@@ -788,31 +789,33 @@ module tb_lookup;
     misses.delete();
     got.delete();
 
-    // Four fills pushed on consecutive cycles, the last one after cq_ready
-    // has fallen
+    // Fills pushed on consecutive cycles until one has gone in the cycle
+    // after cq_ready fell
     dones = 0;
+    pushes = 0;
     @(negedge clk);
     while (!cq_ready) begin
       @(negedge clk);
     end
     ready_seen = 1'b1;
-    for (int l = 0; l < 4; l++) begin
-      check(cq_ready || ready_seen, "push within one cycle of cq_ready");
+    while (ready_seen && pushes < 16) begin
       ready_seen = cq_ready;
       cq_valid = 1'b1;
       cq_fill  = 1'b1;
-      cq_ctx   = 7'(20 + l);
+      cq_ctx   = 7'(20 + pushes);
       cq_vol   = 8'd3;
-      cq_lba   = 32'h4000 + 4 * l;
+      cq_lba   = 32'h4000 + 4 * pushes;
       cq_gen   = 4'd1;
       cq_leaf  = 28'h0000888;
-      cq_line  = run_line(32'h4000 + 4 * l);
+      cq_line  = run_line(32'h4000 + 4 * pushes);
+      pushes++;
       @(negedge clk);
     end
     cq_valid = 1'b0;
-    check(!cq_ready, "cq_ready low with four entries held");
-    repeat (40) @(negedge clk);
-    check(dones == 4 && cache_idle, $sformatf("four fills done: %0d", dones));
+    check(!ready_seen, $sformatf("cq_ready fell within %0d pushes", pushes));
+    check(!cq_ready, "cq_ready low after the push one cycle late");
+    repeat (80) @(negedge clk);
+    check(dones == pushes && cache_idle, $sformatf("%0d fills pushed, %0d done", pushes, dones));
 
     // Response back-pressure with a full run of hits
     @(negedge clk);
