@@ -39,11 +39,24 @@ threads=${THREADS:-3}
 contexts=${CONTEXTS:-32}
 mkdir -p "$build/logs"
 
+# The bench may not override the design's parameters, so another CONTEXTS
+# takes a copy of the top file with that default, in the build folder.
+top_file=rtl/ojai_vmw.sv
+if [ "$contexts" != 32 ]; then
+  top_file="$build/ojai_vmw.sv"
+  sed "s/parameter int CONTEXTS = 32\b/parameter int CONTEXTS = $contexts/" rtl/ojai_vmw.sv > "$top_file"
+  if ! grep -q "parameter int CONTEXTS = $contexts\b" "$top_file"; then
+    echo "no CONTEXTS default of 32 in rtl/ojai_vmw.sv to set to $contexts"
+    exit 1
+  fi
+fi
+
 # file list: package first, then the RTL, the macro models and the bench
 files="$build/files.f"
 {
   echo rtl/vmw_pkg.sv
-  ls rtl/*.sv | grep -v '^rtl/vmw_pkg.sv$'
+  ls rtl/*.sv | grep -v '^rtl/vmw_pkg.sv$' | grep -v '^rtl/ojai_vmw.sv$'
+  echo "$top_file"
   ls tb/models/*.sv
   echo tb/vmw_ref_pkg.sv
   echo tb/vmw_axi_mem.sv
@@ -71,7 +84,7 @@ status=0
 if [ "$tool" = verilator ] || [ "$tool" = both ]; then
   echo "building the bench in Verilator"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-       -GCONTEXTS="$contexts" -f "$files" --top-module ojai_vmw_tb -Mdir "$build/verilator" -o sim -j "$threads" \
+       -f "$files" --top-module ojai_vmw_tb -Mdir "$build/verilator" -o sim -j "$threads" \
        > "$build/logs/verilator_build.log" 2>&1; then
     echo "Verilator build failed: $build/logs/verilator_build.log"
     exit 1
@@ -96,7 +109,7 @@ if [ "$tool" = poppy ] || [ "$tool" = both ]; then
   for run in "${runs[@]}"; do
     log="$build/logs/poppy_$(name_of "$run").log"
     # shellcheck disable=SC2086
-    poppy sim -f "$files" --top ojai_vmw_tb -G CONTEXTS="$contexts" --seed 1 --build-threads "$threads" $run \
+    poppy sim -f "$files" --top ojai_vmw_tb --seed 1 --build-threads "$threads" $run \
       +period_ns="$period" > "$log" 2>&1
     verdict=$(judge "$log")
     [ "$verdict" = PASS ] || status=1
