@@ -94,7 +94,11 @@ module vmw_async_fifo #(
     logic             gclk;
     logic [WIDTH-1:0] word_q;
 
-    assign load = write & (wbin[AW-1:0] == i[AW-1:0]);
+    // The free entry at the write pointer takes wdata in every cycle in which
+    // the FIFO is not full, so that the gate's enable comes from registers
+    // alone and not from push, which follows an input port on the AXI side.
+    // The read side never reads that entry before the pointer moves past it.
+    assign load = ~full & (wbin[AW-1:0] == i[AW-1:0]);
 
     // The gate stays closed in reset: the words are pure data, and a word
     // that the read side has yet to pop must survive a write-side reset.
