@@ -107,6 +107,9 @@ set scan_inverter     INVx1_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 
 set place_density     0.62
+# Width of the west region that holds the zero detector and the first
+# pass-through stage (floorplan.tcl), in um
+set input_region_width 70.0
 set place_pad         1
 set port_buffer       BUFx4_ASAP7_75t_L
 
@@ -142,9 +145,11 @@ set antenna_diode     {}
 # Routed repair
 # ----------------------------------------------------------------------------
 
-# Margins in ps over the layout tool's extracted timing
+# Margins in ps over the layout tool's extracted timing. The sign-off timer,
+# on its own extraction and mean clock arrival, read port paths up to 18 ps
+# worse than this tool, so the setup margin covers most of that.
 set eco_rounds        3
-set eco_setup_margin  5.0
+set eco_setup_margin  12.0
 set eco_hold_margin   3.0
 
 # ----------------------------------------------------------------------------

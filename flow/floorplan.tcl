@@ -120,6 +120,38 @@ puts "taps added in short rows: $short_taps"
 source flow/pdn.tcl
 
 # ----------------------------------------------------------------------------
+# Region of the write-data input
+# ----------------------------------------------------------------------------
+
+# The first pass-through stage and the zero detector that reads it stay at the
+# west end, beside the pt_in pins, below the macro row. Left free, the placer
+# drew them to the east with the output stage, and the 576 input paths then
+# crossed the die within their budget of 45% of the cycle.
+set core [$block getCoreArea]
+set macro_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set input_region [odb::dbRegion_create $block pass_input]
+odb::dbBox_create $input_region [$core xMin] [$core yMin] \
+  [expr {[$core xMin] + round($input_region_width * $dbu)}] $macro_bottom
+set region_cells 0
+set region_area  0.0
+foreach inst [$block getInsts] {
+  if {[string match u_zero.* [$inst getName]] || [string match u_pass.st1_* [$inst getName]]} {
+    $input_region addInst $inst
+    set master [$inst getMaster]
+    set region_area [expr {$region_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr region_cells
+  }
+}
+puts [format "input region: %d cells, %.0f um2, %.0f%% of %.1f x %.1f um" $region_cells $region_area \
+  [expr {100 * $region_area / ($input_region_width * ($macro_bottom - [$core yMin]) / $dbu)}] \
+  $input_region_width [expr {($macro_bottom - [$core yMin]) / double($dbu)}]]
+
+# ----------------------------------------------------------------------------
 # Save
 # ----------------------------------------------------------------------------
 
