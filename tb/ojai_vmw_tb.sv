@@ -1321,28 +1321,41 @@ module ojai_vmw_tb;
     end
     drain();
 
-    // a WRITE with no verdict in the store, whose tag differs from the tag of
-    // the verdict at the head in one bit, keeps that verdict for its WRITE
+    // A WRITE with no verdict in the store waits behind 32 runs, one in each
+    // entry of the run FIFO, of a WRITE whose tag differs from its own in one
+    // bit; the even pages of that WRITE each open a run. The first returns
+    // ORDER_ERROR and discards none of them, for each of the eight bits.
     for (int b = 0; b < 8; b++) begin
-      int ty;
+      int ty = -1;
       int tx;
-      get_tag(ty);
-      tx = ty ^ (1 << b);
-      if (model.tag_used[tx]) begin
-        model.release_tag(ty);
-        continue;
+      if (model.vq.size() != 0) fail("verdicts left in the store ahead of the one-bit tag case");
+      for (int t = 0; t < 256; t++) begin
+        if (!model.tag_used[t] && !model.tag_used[t ^ (1 << b)]) begin
+          ty = t;
+          break;
+        end
       end
+      if (ty < 0) begin
+        fail($sformatf("no free pair of tags one bit %0d apart", b));
+        break;
+      end
+      tx = ty ^ (1 << b);
+      model.tag_used[ty] = 1;
       model.tag_used[tx] = 1;
-      last = queue_pages(ty, 0, 1, 50);
+      for (int i = 0; i < 32; i++) pt_q.push_back(new_page(ty, 2 * i, chance(50)));
       pt_wait();
       wait_cycles(12);
-      ra = send(req_page(OP_WRITE, tx, 8'd8, 1536 + 2 * b, 1));
-      rb = send(req_page(OP_WRITE, ty, 8'd8, 1537 + 2 * b, 1));
+      ra = send(req_page(OP_WRITE, tx, 8'd8, 1536 + b, 1));
+      rb = send(req_page(OP_WRITE, ty, 8'd8, 64 * b, 63));
       wait_done(ra);
       wait_done(rb);
-      expect_status(tx, 0, ST_ORDER, "write without data ahead of another tag's verdict");
-      if (model.rsp_log.exists({ty[7:0], 9'd0}) && model.rsp_log[{ty[7:0], 9'd0}][20:17] == ST_ORDER)
-        fail($sformatf("verdict of tag %0d discarded by a write of tag %0d without data", ty, tx));
+      expect_status(tx, 0, ST_ORDER, "write without data ahead of 32 runs of another tag");
+      for (int i = 0; i < 63; i += 2) begin
+        if (model.rsp_log.exists({ty[7:0], 9'(i)}) && model.rsp_log[{ty[7:0], 9'(i)}][20:17] == ST_ORDER) begin
+          fail($sformatf("verdict of tag %0d page %0d discarded by a write of tag %0d without data", ty, i, tx));
+          break;
+        end
+      end
     end
     drain();
     check_counters();
