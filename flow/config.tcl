@@ -49,6 +49,8 @@ set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFASRHQN* DHL
 set core_utilization  0.62
 set core_aspect       2.5
 set core_margin       1.08
+# The outline frozen with the RTL (doc/spec.rst section 12): the core in um
+set core_size         {395.01 152.28}
 
 # Macro row along the north edge. The free ring stands at its west end,
 # facing the volume table across a channel.

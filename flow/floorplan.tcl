@@ -54,8 +54,16 @@ if {$core_w < $row_need} {
 set core_w    [expr {$site_w * ceil($core_w / $site_w - 1e-6)}]
 set core_h    [expr {2 * $row_h * ceil($core_h / $row_h / 2 - 1e-6)}]
 
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, aspect %.2f:1, row %.2f um" \
+puts [format "outline from the area: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, aspect %.2f:1, row %.2f um" \
   $cell_area $macro_area $core_w $core_h [expr {$core_w / $core_h}] $row_need]
+
+# The outline stays as frozen with the RTL; later changes fill it further.
+lassign $core_size core_w core_h
+if {$core_w < $row_need} {
+  error "the frozen core of $core_w um is narrower than the macro row of $row_need um"
+}
+puts [format "outline: core %.2f x %.2f um as frozen, %.1f%% utilization" \
+  $core_w $core_h [expr {100 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
 
 set die_w [expr {$core_w + 2 * $core_margin}]
 set die_h [expr {$core_h + 2 * $core_margin}]
