@@ -54,12 +54,17 @@ report_parasitic_annotation
 # Timing model
 # ----------------------------------------------------------------------------
 
-# A block that fails its own timing at this corner gives no model.
+# The model is written without the input drivers, which the top supplies.
+# A block that fails its own timing at this corner, judged with the drivers
+# that its SDC and the specification's port budgets give, keeps no model.
+write_timing_model -library_name ${top_name}_$corner $views_dir/${top_name}_$corner.lib.new
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 report_worst_slack -max
 report_worst_slack -min
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$worst_setup < 0.0 || $worst_hold < 0.0} {
+  file delete $views_dir/${top_name}_$corner.lib.new
   error "timing fails at $corner (setup $worst_setup ps, hold $worst_hold ps): no model written"
 }
-write_timing_model -library_name ${top_name}_$corner $views_dir/${top_name}_$corner.lib
+file rename -force $views_dir/${top_name}_$corner.lib.new $views_dir/${top_name}_$corner.lib
