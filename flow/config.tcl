@@ -111,7 +111,7 @@ set scan_inverter     INVx1_ASAP7_75t_R
 set place_density     0.62
 # Width of the west region that holds the zero detector and the first
 # pass-through stage (floorplan.tcl), in um
-set input_region_width 70.0
+set input_region_width 90.0
 set place_pad         1
 set port_buffer       BUFx4_ASAP7_75t_L
 

@@ -143,8 +143,11 @@ foreach inst [$block getInsts] {
   }
 }
 set input_region [odb::dbRegion_create $block pass_input]
+# Its top stays below the mouths of the macro channels (flow/macros.tcl),
+# where the pins of the free ring and the volume table leave for the logic.
+set region_top [expr {$macro_bottom - round($mouth_depth * $dbu)}]
 odb::dbBox_create $input_region [$core xMin] [$core yMin] \
-  [expr {[$core xMin] + round($input_region_width * $dbu)}] $macro_bottom
+  [expr {[$core xMin] + round($input_region_width * $dbu)}] $region_top
 set region_cells 0
 set region_area  0.0
 foreach inst [$block getInsts] {
@@ -156,8 +159,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "input region: %d cells, %.0f um2, %.0f%% of %.1f x %.1f um" $region_cells $region_area \
-  [expr {100 * $region_area / ($input_region_width * ($macro_bottom - [$core yMin]) / $dbu)}] \
-  $input_region_width [expr {($macro_bottom - [$core yMin]) / double($dbu)}]]
+  [expr {100 * $region_area / ($input_region_width * ($region_top - [$core yMin]) / $dbu)}] \
+  $input_region_width [expr {($region_top - [$core yMin]) / double($dbu)}]]
 
 # ----------------------------------------------------------------------------
 # Save
