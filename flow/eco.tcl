@@ -165,6 +165,70 @@ proc mend_clock_leaves {slew_limit route_args} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Placement gives each port a buffer beside its pin, but takes a port whose
+# only load is already a buffer as served. Timing repair may later remove
+# such a buffer, as it did on axi_arready and axi_rvalid in layout R11, and
+# the sign-off command's port_buffers check then fails. Such an input gets
+# its buffer here, held like the others, and its nets are routed again.
+proc mend_port_buffers {route_args} {
+  global port_buffer
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set bare  {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getName] in {clk_core clk_noc} || [$bterm getIoType] ne "INPUT"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    lappend bare $bterm
+  }
+  puts "input ports without a buffer of their own: [llength $bare]"
+  if {[llength $bare] == 0} {
+    return
+  }
+  global_route -start_incremental
+  set nets {}
+  set moved {}
+  foreach bterm $bare {
+    set net  [$bterm getNet]
+    set box  [$bterm getBBox]
+    set x    [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y    [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set name [$net getName]
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets $name] \
+      -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend moved [$inst getName]
+    lappend nets $name [[[$inst findITerm Y] getNet] getName]
+    puts "port [$bterm getName]: [$inst getName] inserted"
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+
+# ----------------------------------------------------------------------------
 # Start
 # ----------------------------------------------------------------------------
 
@@ -172,6 +236,7 @@ extract_parasitics -for_timing {*}$extract_args
 set worst_pin [lindex [lsort -real -decreasing -index 1 [clock_sink_slews]] 0]
 puts "worst register or macro clock-pin slew: [lindex $worst_pin 1] ps at [lindex $worst_pin 0]"
 mend_clock_leaves $eco_clock_pin_slew $route_args
+mend_port_buffers $route_args
 extract_parasitics -for_timing {*}$extract_args
 set worst_pin [lindex [lsort -real -decreasing -index 1 [clock_sink_slews]] 0]
 puts "worst register or macro clock-pin slew after the clock leaves: [lindex $worst_pin 1] ps at [lindex $worst_pin 0]"
