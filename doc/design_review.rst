@@ -99,6 +99,33 @@ L7    hold slack at FF is +3.1 ps (A0) and +2.9 ps (B0),     low      none (the 
                                                                                                                                                                                   regs +2.9 ps
 ===== ====================================================== ======== ================================================================= ========================================= ==========
 
+1.4 Tests of release 1.0 at its ports
+-------------------------------------
+
+Top-level tests of the design of release 1.0 (commit d2d7e86), in both
+builds that the specification accepts at its ends (``CONTEXTS`` 32 and 100),
+found the faults below. Runs V5 to V7 are in runs/run_repairs.rst.
+
+===== ====================================================== ======== ================================================================= ========================================= ==========
+Item  Failing case                                           Severity Fix as built                                                      Test or run                               Result
+===== ====================================================== ======== ================================================================= ========================================= ==========
+P1    a volume write taken right behind a one-page request   high     the drain count restarts on every descriptor taken into the       ``+test=config``: a READ and a WRITE,     pass, V6
+      is acknowledged before that request's response; at              sequencer                                                         each followed on the next edge by the
+      a generation wrap its fill then lands after the sweep                                                                             16th volume write to its volume
+P2    after a core reset cuts a WRITE page, that WRITE       high     each run of the verdict store carries a held flag; another        ``+test=reset``: a whole page after the   pass, V6
+      discards the verdict of the next WRITE                          tag's verdict is discarded only while the page's own tag is       cut one; ``+test=order``: tags one bit
+                                                                      held                                                              apart
+P3    ``req_ready``, ``rsp_valid`` and the AXI valid and     medium   a second chain of two flops with asynchronous set and reset in    edge monitors on both clocks;             pass, V6;
+      ready outputs are high at up to three edges with                each reset synchronizer gates the handshake outputs               ``+test=reset``: resets at high           crossings
+      their reset port low                                                                                                              handshakes                                pass, A8
+P4    with 100 contexts the return path carries about 0.55   medium   read-address crossing FIFO and fill queue of eight entries; a     ``make bench-contexts`` (100 contexts,    80%, V7;
+      reads a cycle, not the one that R5 assumed, and                 fill read starts on the push                                      96 ns)                                    86% after
+      misses reach 57% of the bound                                                                                                                                               the start-up;
+                                                                                                                                                                                  open
+P5    CI judges neither B0's last round nor the SLVT share   medium   make layout-check-b0 and make slvt-check in CI, each with bad     bad cases under tests/cases               each fails,
+      of the layouts after placement                                  cases; slvt-check-final in make signoff                                                                     CI
+===== ====================================================== ======== ================================================================= ========================================= ==========
+
 2 Left open by the review
 =========================
 

@@ -6,10 +6,12 @@ Ojai-VMW floorplan
 =========
 
 The block is a rectangle, long side east to west. Its core holds the standard cells and the
-20 memory macros at 62% utilization, counted as the area of the synthesized cells plus the
-macros over the core area. ``flow/floorplan.tcl`` computes the outline from the netlist, with
-an even number of rows (0.27 um) and a width on the site grid (0.054 um), and leaves 1.08 um
-between core and die for the pins. The scan flops, which replace the plain flops after that,
+20 memory macros. The outline was computed from the netlist frozen with the RTL at 62%
+utilization, counted as the area of the synthesized cells plus the macros over the core
+area, with an even number of rows (0.27 um) and a width on the site grid (0.054 um), and
+1.08 um between core and die for the pins. It is fixed from then on (``core_size`` in
+flow/config.tcl): ``flow/floorplan.tcl`` prints the outline that the present netlist's area
+would give and the utilization in the frozen one, 62.9% for the netlist of commit b042115. The scan flops, which replace the plain flops after that,
 raise the utilization by about three points.
 
 The macro row sets the least width, as the following table shows.
@@ -55,6 +57,12 @@ wires that leave the channel.
 
 The scripts find each macro by its instance path and check its master, and stop on any macro
 that the plan does not name.
+
+Below the row at the west end, a placement region 70 um wide (``input_region_width``) holds
+the zero detector and the first pass-through stage (``u_zero`` and ``u_pass.st1_*``, 7,821
+cells and 1,351 um2, 43% of the region), beside the ``pt_in`` pins. Placed freely, they were
+drawn to the east end with the output stage, and the 576 input paths then crossed the die
+within the 45% of the cycle that their input budget leaves.
 
 3 Pins
 ======

@@ -5,12 +5,17 @@ Ojai-VMW integration notes
 Ojai-VMW is the thin-provisioning volume map walker of the storage-array
 controller, a hardened ASAP7 block that translates host requests into physical
 page entries through a three-level tree in DRAM. The chip places two copies,
-one per host complex. Revision A0 runs ``clk_core`` at 1.08 GHz (925.9 ps) and
-is signed off in run A5. Revision B0 runs it at 1.12 GHz (892.9 ps) on the same
-outline, pins and power grid, and is signed off in run B11. Release 1.0 is
-the design of commit d2d7e86, whose release runs A7 (A0) and B12 (B0) from
-clean checkouts ended in ``SIGNOFF PASS`` with the same figures. Both run ``clk_noc``
-at 1.25 GHz (800 ps).
+one per host complex. Revision A0 runs ``clk_core`` at 1.08 GHz (925.9 ps),
+revision B0 at 1.12 GHz (892.9 ps) on the same outline, pins and power grid.
+Both run ``clk_noc`` at 1.25 GHz (800 ps). Release 1.0, the design of commit
+d2d7e86, was signed off in both revisions (release runs A7 and B12). The
+design has since changed to mend four faults (doc/design_review.rst section
+1.4): the views under views/ are now those of layout R12, in the same outline
+but with the pins placed again for the changed netlist, and the whole
+sign-off of both revisions on R12 has not been run yet (README section 2).
+Against release 1.0 the ports differ in two ways: most pins have moved along
+their edges, and each reset port now also reaches its domain's handshake
+outputs (section 6).
 
 1 Outline and pins
 ==================
@@ -35,9 +40,9 @@ edge's layers with their pin shapes and pin counts.
 =================== ================================== ============== =====
 Edge                Pin shape (um)                     Pins           Total
 =================== ================================== ============== =====
-west (x = 0)        M4 0.084 x 0.024, M6 0.069 x 0.032 M4 412, M6 294 706
-east (x = 397.17)   M4 0.084 x 0.024, M6 0.069 x 0.032 M4 401, M6 305 706
-south (y = 0)       M3 0.018 x 0.037, M5 0.024 x 0.084 M3 421, M5 254 675
+west (x = 0)        M4 0.084 x 0.024, M6 0.069 x 0.032 M4 417, M6 289 706
+east (x = 397.17)   M4 0.084 x 0.024, M6 0.069 x 0.032 M4 412, M6 294 706
+south (y = 0)       M3 0.018 x 0.037, M5 0.024 x 0.084 M3 417, M5 258 675
 north (y = 154.44)  M5 0.024 x 0.5                     M5 38          38
 total                                                                 2,125
 =================== ================================== ============== =====
@@ -49,16 +54,16 @@ groups of the west and east edges with the span of their pin centres.
 ====== ==================== ===== ===== ===== ======================
 Edge   Group                Dir   M4    M6    y (um)
 ====== ==================== ===== ===== ===== ======================
-west   req_valid            in    1     0     70.09
-west   req_ready            out   0     1     69.90
-west   req_data[127:0]      in    75    53    69.39 to 111.28
-west   pt_in_data[511:0]    in    296   216   2.03 to 45.13
-west   pt_in_side[63:0]     in    40    24    11.79 to 43.21
-east   rsp_valid            out   1     0     75.66
-east   rsp_ready            in    1     0     83.44
-east   rsp_data[127:0]      out   73    55    69.39 to 87.18
-east   pt_out_data[511:0]   out   286   226   2.03 to 46.61
-east   pt_out_side[63:0]    out   40    24    10.19 to 45.46
+west   req_valid            in    1     0     94.57
+west   req_ready            out   1     0     111.28
+west   req_data[127:0]      in    77    51    69.39 to 111.25
+west   pt_in_data[511:0]    in    301   211   2.03 to 40.52
+west   pt_in_side[63:0]     in    37    27    23.44 to 43.50
+east   rsp_valid            out   1     0     152.36
+east   rsp_ready            in    1     0     76.43
+east   rsp_data[127:0]      out   73    55    69.39 to 76.33
+east   pt_out_data[511:0]   out   300   212   2.03 to 40.46
+east   pt_out_side[63:0]    out   37    27    23.82 to 42.73
 ====== ==================== ===== ===== ===== ======================
 
 The AXI4 map-memory port takes the south edge, as the following table shows
@@ -67,11 +72,11 @@ by channel (each signal name begins with ``axi_``).
 ======= ================================================================= ===== ===== ================
 Channel Signals                                                           M3    M5    x (um)
 ======= ================================================================= ===== ===== ================
-AR      araddr[39:0], arid[6:0], arvalid (out), arready (in)              33    16    136.88 to 311.70
-AW      awaddr[39:0], awid[6:0], awlen[7:0], awvalid (out), awready (in)  36    21    126.08 to 313.26
-W       wdata[255:0], wstrb[31:0], wlast, wvalid (out), wready (in)       168   123   94.69 to 321.71
-R       rdata[255:0], rid[6:0], rresp[1:0], rvalid (in), rready (out)     177   90    219.76 to 382.48
-B       bid[6:0], bresp[1:0], bvalid (in), bready (out)                   7     4     287.14 to 310.98
+AR      araddr[39:0], arid[6:0], arvalid (out), arready (in)              36    13    56.94 to 177.06
+AW      awaddr[39:0], awid[6:0], awlen[7:0], awvalid (out), awready (in)  33    24    45.90 to 205.71
+W       wdata[255:0], wstrb[31:0], wlast, wvalid (out), wready (in)       176   115   22.98 to 210.32
+R       rdata[255:0], rid[6:0], rresp[1:0], rvalid (in), rready (out)     166   101   75.68 to 290.51
+B       bid[6:0], bresp[1:0], bvalid (in), bready (out)                   6     5     75.11 to 85.40
 ======= ================================================================= ===== ===== ================
 
 The exceptions are ``axi_rresp[0]`` and ``axi_bresp[0]``, which stand at
@@ -269,15 +274,19 @@ after a map-memory reset the extents taken for the ended walks are lost. The
 slave on the AXI4 port must be reset together with ``rst_noc_n`` and drop
 every outstanding transaction, because the block reuses read IDs afterwards.
 While a reset is asserted, ``req_ready`` and ``rsp_valid`` are low (core reset)
-and every AXI valid and ready output is low (map-memory reset). The
-pass-through keeps flowing during either reset. In test mode each port reset
-passes around its synchronizer.
+and every AXI valid and ready output is low (map-memory reset), from the edge
+at which the reset port falls: a chain of two flops with asynchronous set and
+reset in each synchronizer gates them. The reset ports therefore also reach
+these outputs, within the same 800 ps bound. The pass-through keeps flowing
+during either reset. In test mode each port reset passes around its
+synchronizer.
 
 7 Scan
 ======
 
-Every flop is a scan flop, stitched by location after placement into 16
-chains. Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the ``clk_noc``
+Every flop but the four of the output-enable chains (section 6), which have an
+asynchronous set or reset, is a scan flop, stitched by location after
+placement into 16 chains. Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the ``clk_noc``
 flops (flow/config.tcl, doc/spec.rst section 9). No record in runs/ or doc/
 gives the chain lengths, so they were traced from A0's final netlist
 (build/final/ojai_vmw.v) with the function ``trace_chain`` of
@@ -351,11 +360,16 @@ the top with the netlist and SPEF gives the exact figure.
 - The walk state is kept in flops rather than in the context macros, 190 bits
   per context at about 1,450 cells each, so ``CONTEXTS`` stands at 32, the
   bottom of the accepted range (doc/spec.rst section 4.1).
-- The ``clk_core`` skew over all registers is 85.1 ps at SS, because the
-  registers behind clock gates arrive late, while the port registers stay
+- The whole sign-off of both revisions on layout R12 has not been run; the
+  figures of sections 4 to 8 that name runs A5, B8 or B11 are those of
+  release 1.0.
+- The ``clk_core`` skew over all registers is 68.6 ps at SS on R12, because
+  the registers behind clock gates arrive late, while the port registers stay
   within 24.6 ps of the mean (runs/clock_report_a0.txt).
-- Five mutants survive the bench at both periods (26 of 30 and 19 of 20
-  caught, above the limits). They were studied by reading and a probe bench
-  but not proved equivalent (runs/run_verif.rst).
+- Four mutants of the whole draw and one of the control draw survive the
+  bench (26 of 30 and 19 of 20 caught, above the limits), none proved
+  equivalent (README section 2).
+- With 100 contexts, the top of the accepted range, misses reach 80% of the
+  bound in the bench's window, under the target of 85% (README section 2).
 - The sign-off DRC ran on 128 of the die's 640 windows, and LVS ran without
   device extraction, since the kit has no LVS deck (run A5).

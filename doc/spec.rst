@@ -334,21 +334,22 @@ the time at which the map memory has its data, so a beat held back by
 ``clk_core`` cycle times that round trip, divided by ``CONTEXTS``. The bench
 measures it with the map memory always ready and a fixed read latency: 100 ns
 for the build's 32 contexts, and 96 ns (120 ``clk_noc`` cycles) in the run at
-100 contexts (``make bench-contexts``). The frozen RTL synthesizes
-to the cells in the following table (run R5).
+100 contexts (``make bench-contexts``). The RTL synthesizes to the cells in
+the following table (layout R12, commit 355fcfe; release 1.0 had 79,300 cells
+and 19,137 flops).
 
 =============== ======== ========
 Unit            Cells    Flops
 =============== ======== ========
-vmw_walk        46,932   7,802
-vmw_cache       7,200    2,133
-vmw_zero        6,906    1,512
-vmw_rsp         6,593    2,450
-vmw_axi         6,384    3,331
-vmw_front       2,947    753
+vmw_walk        46,097   7,802
+vmw_cache       9,571    3,480
+vmw_zero        7,245    1,544
+vmw_rsp         6,540    2,450
+vmw_axi         6,451    3,527
+vmw_front       2,933    753
 vmw_pass        2,304    1,152
-other           34       4
-total           79,300   19,137
+other           46       8
+total           81,187   20,716
 =============== ======== ========
 
 9 Clocking and scan
@@ -420,9 +421,12 @@ free ring under the macro row       free ring in the row's west end, facing the 
 12 Freeze
 =========
 
-The RTL is frozen as of commit 3c0ced6, the last to change rtl/. The outline
-is fixed from then on, as the following table shows. Later RTL changes need a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit 3c0ced6. It changed after release 1.0 to mend
+the faults of doc/design_review.rst section 1.4, each with a failing test; the
+last change is commit eb8fd2e. The outline is fixed from the freeze on, as the
+following table shows, and the layout keeps it (``core_size`` in
+flow/config.tcl). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ========== ============================
 Item       Value
@@ -431,6 +435,6 @@ die        397.17 x 154.44 um
 die area   61,339 um2
 core       395.01 x 152.28 um, 2.59:1
 margin     1.08 um on each side
-start      62% utilization
+start      62% utilization (62.9% for the RTL of eb8fd2e)
 ========== ============================
 

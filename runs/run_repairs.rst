@@ -1,0 +1,100 @@
+===========================================
+Repairs after release 1.0 (runs V5, V6, V7)
+===========================================
+
+Four faults of the design of release 1.0 (commit d2d7e86) were mended in
+commits 5a0313f and b042115. Each has a case in the top-level testbench.
+Run V5 is the bench of commit 5a0313f on the RTL of release 1.0, in a scratch
+worktree, in Verilator; run V6 is the same bench on the mended RTL. V5 stops
+a run at five failed checks, so a second V5 of the reset run was made with
+that limit raised to 1,000 in the scratch copy alone.
+
+The results are listed below.
+
+=============================================== ======================================== ==========
+Case (run)                                      V5, RTL of release 1.0                   V6
+=============================================== ======================================== ==========
+volume write right behind a one-page READ or    CONFIG_ACK 110 cycles before the READ's  pass
+WRITE at the generation wrap (config,           response; the READ at generation 15
+vw_behind_page)                                 returned OK with the old tree's entry
+second WRITE whose page comes whole after a     ORDER_ERROR for the second WRITE         pass
+core reset that cut the first (reset,
+core_reset_in_traffic)
+handshake outputs at each edge with the reset   22 clk_core edges with req_ready high,   pass
+port low (every run; reset,                     14 clk_noc edges with RREADY and BREADY
+resets_at_handshakes)                           high, 2 of them with ARVALID, AWVALID
+                                                and WVALID high
+all 11 runs of the sign-off list                config and reset fail                    11 pass
+=============================================== ======================================== ==========
+
+1 Volume write behind a one-page request
+========================================
+
+The drain of a volume write counted cycles with stages 2 and 3 of the front
+end empty and did not restart when the write was taken. Taken in the cycle in
+which the request ahead left the sequencer, the write found the count at its
+end while the request sat in stage 2, where neither ``ctx_idle`` nor
+``cache_idle`` sees it, and went on at once. The count now restarts on every
+descriptor taken into the sequencer (rtl/vmw_front.sv).
+
+2 Verdicts after a core reset
+=============================
+
+A WRITE page that waits discarded every verdict of another tag at the head of
+the store. After a core reset had cut its page, no verdict of its own was
+left, so it discarded the verdict of the next WRITE, which then returned
+ORDER_ERROR too. Each run of the store now carries a held flag, and the store
+reports whether a held run carries the waiting page's tag; another tag's
+verdict is discarded only then (rtl/vmw_zero.sv, rtl/vmw_front.sv). The
+reference model (``take_verdict``) and the unit benches follow the rule.
+
+3 Handshake outputs in a reset
+==============================
+
+The outputs followed a reset only through the two-flop synchronizer, so at
+up to three edges with the reset port low ``req_ready``, ``rsp_valid``,
+RREADY and BREADY (and in traffic ARVALID, AWVALID and WVALID) were still
+high, and a descriptor handed over there was accepted and dropped. Each reset
+synchronizer now has a second two-stage chain of the kit's DFFASRHQNx1, set
+or reset by the port at once and released two edges after the reset ends,
+whose output gates the domain's handshake outputs. The sign-off command's
+crossings check passed with it on layout R7 (sign-off run A8), and eqcheck proved the R7 netlists
+of both revisions equal to the RTL.
+
+4 Misses with 100 contexts
+==========================
+
+Run V7 is ``make bench-contexts``: the block built with ``CONTEXTS`` at 100,
+2,400 one-page READs to distinct lines, the slave always ready with a fixed
+read latency of 120 ``clk_noc`` cycles (96 ns), memory time counted from the
+AR handshake to the read's due time.
+
+========== ============ ============ ===============================
+CONTEXTS   before       after        after, from cycle 4,000 on
+========== ============ ============ ===============================
+32         86%          87%          86% (6,000 lines)
+64         84%          85%          not measured
+100        57%          80%          85.5% (2,400 lines), 86.0%
+                                     (12,000 lines)
+========== ============ ============ ===============================
+
+Two limits were mended. The read-address crossing FIFO held four entries,
+whose pointers take about seven cycles through both synchronizers, so reads
+left at about 0.57 a cycle; it now holds eight (rtl/vmw_axi.sv). The cache's
+fill queue used three of its four entries and wrote one every three or four
+cycles, and a leaf beat that waited for it held back the R beats behind it;
+it now holds eight and can start a fill on the push itself (rtl/vmw_cache.sv).
+
+Once the start-up waves have passed (about cycle 4,000), no resource is
+saturated: over cycles 5,000 to 22,000 of a 6,000-line run the R FIFO pops
+in 83% of cycles and never stalls, the cache macros are busy 83% of cycles
+with the queue at 1.2 entries on average and never full, and the response
+FIFO is never full. A walk then takes about 361 cycles, 311 of them in the
+memory and about 50 inside the block, 31 of those in the read path's
+register stages and two clock crossings for each of the three reads. The
+sustained rate is 86% of the bound, and the test's window, which opens 200
+cycles after the first response, averages 80% at 2,400 lines because it
+takes in the waves of the first 4,000 cycles. Deeper fill queues (16 and 32
+entries, tried in scratch copies) shortened the waves but left the sustained
+rate unchanged. The run misses the target and stays out of CI (README
+section 2).
