@@ -332,9 +332,10 @@ memory time of a walk's three reads, each read counted from its AR handshake to
 the time at which the map memory has its data, so a beat held back by
 ``axi_rready`` counts as the block's time. The figure is the walks answered per
 ``clk_core`` cycle times that round trip, divided by ``CONTEXTS``. The bench
-measures it with the map memory always ready and a fixed read latency: 100 ns
-for the build's 32 contexts, and 96 ns (120 ``clk_noc`` cycles) in the run at
-100 contexts (``make bench-contexts``). The RTL synthesizes to the cells in
+measures it with the map memory always ready and a fixed read latency. With
+the build's 32 contexts the figure is 87% at 100 ns (and 87% at 96 ns), so the
+target of 85% holds; with 100 contexts it is 80% at 96 ns (120 ``clk_noc``
+cycles, ``make bench-contexts``), under the target (README section 2). The RTL synthesizes to the cells in
 the following table (layout R12, commit 355fcfe; release 1.0 had 79,300 cells
 and 19,137 flops).
 

@@ -30,6 +30,12 @@ B0     713d4df  repair at      +5.6         +11.1        +3.5 / +3.6   0        
 B0 r1  5ad3807  ECO round 1    +3.5         +11.1        +3.5 / +3.6   0          0         122,161 / 70%
                 at 1.12 GHz,
                 tree held
+R7     b042115  repair (A0)    +6.1         +5.7         +3.3 / +4.2   0          0         outline 2.16 um
+                                                                                            too tall
+R11    de98e49  repair (A0)    +12.7        +36.5        +3.5 / +6.4   0          0         frozen outline
+R12    355fcfe  repair (A0)    +12.7        +7.6         +3.4 / +6.4   0          0         116,052 / 71%
+B0     355fcfe  ECO round 1    +12.8        +7.6         +3.4 / +6.4   0          0         116,052 / 71%
+                at 1.12 GHz
 ====== ======== ============== ============ ============ ============= ========== ========= ===============
 
 Sign-off runs, each named in runs/run_signoff.rst. Each A run is
@@ -73,6 +79,25 @@ A7     R6       release run: ``make signoff SIGNOFF_REVISIONS=a0``     30 passed
 B12    B0 r1    release run: the steps of ``make signoff               31 passed, SIGNOFF PASS, 182 min;
                 SIGNOFF_REVISIONS=b0`` in a clean clone of d2d7e86     own checks passed
                 (``--release``, -j 8)
+A8     R7       structure, crossings, electrical, slack (b042115);     structure, crossings, electrical
+                clocks, sdc, exceptions stopped in the timing audit    passed; slack failed: pt_in_data[24]
+                                                                       -8.0 ps
+B13    R7, B0   slack                                                  failed: -17.5 ps, 9 endpoints
+A9     --       design, bench, coverage, mutants on the RTL of         design failed (parameter override);
+                b042115                                                mutants 25 of 30
+A10    --       the same on the RTL of eb8fd2e                         3 passed; mutants 25 of 30 (survivor
+                                                                       6, then caught by fc966d0)
+A11,   R9       slack, electrical                                      stopped: the outline was too tall
+B14
+A12,   R11      slack, electrical, clocks; clocks stopped in the       slack passed (+23.1, +17.3 ps);
+B15             timing audit                                           electrical failed port_buffers
+A14    R12      slack, electrical (355fcfe)                            error: the scan_shift SS timer was
+                                                                       killed for memory (exit -9) beside
+                                                                       A12 and B15
+A15    R12      slack, electrical (355fcfe), again beside B16          2 passed: setup +23.2 / +8.6 ps,
+                                                                       hold +3.4 ps
+B16    R12, B0  slack, electrical (355fcfe)                            2 passed: setup +19.5 / +8.6 ps,
+                                                                       hold +3.4 ps
 ====== ======== ====================================================== =======================================
 
 Bench figures come from run A5: hit_per_kcycle 1000, hit_latency_cycles 5,
@@ -89,11 +114,21 @@ build's. ``make ci-bench`` in a clean clone of commit f4d2703, with the
 restart run, passed in 18.7 minutes: 15 bench items, lines 98.5% and
 branches 98.4% covered, 26 of 30 and 19 of 20 mutants. A CI trial of commit
 eef8cd0 (clean clone, empty HOME, ``.ci/run``), after run B11, passed all 22
-steps in 48.4 minutes (2,905 s) alone on the machine.
+steps in 48.4 minutes (2,905 s) alone on the machine. A CI trial of commit
+355fcfe (clean clone, empty HOME, ``.ci/run``), beside runs A14, A15 and B16,
+passed all 24 steps in 61.8 minutes (3,706 s), among them ci-bench (15 bench
+items, 26 of 30 and 19 of 20 mutants), layout-check and layout-check-b0 (A0
++12.7 / +7.6 ps, B0 +12.8 / +7.6 ps, the same as the build of R12) and
+slvt-check.
 
 2 Records
 =========
 
+- run_repairs.rst: the repairs after release 1.0 and their bench cases,
+  failing on the RTL of release 1.0 and passing after (V5, V6), and the
+  misses with 100 contexts (V7).
+- run_layout_r12.rst: the layouts of the repaired design (R7 to R12), their
+  causes and changes.
 - run_size.rst: the size decision (S96, S32).
 - run_route.rst: the first routed layouts (R1, R2, R3).
 - run_verif.rst: coverage and mutants (V1, V2, the survivors, mutant 103
@@ -111,16 +146,18 @@ steps in 48.4 minutes (2,905 s) alone on the machine.
   signoff_b12_memory.txt: the machine's used memory during runs B11, A7
   and B12.
 - clock_report_a0.txt, clock_report_b0.txt: the project's clock report on
-  the final layouts.
+  the final layouts of R12.
 - signoff.csv: the figures of runs A5 (A0) and B11 (B0), written by
-  ``--record``.
+  ``--record``; not yet renewed for R12.
+- signoff_a15.txt, signoff_a15_paths.txt, signoff_b16.txt,
+  signoff_b16_paths.txt: console and worst paths of runs A15 and B16 on R12.
 - run_place.rst: cells by unit, placed worst paths and global-route
   congestion of layout R6.
 - run_formal.rst: the proofs of the range check (F1) and the reset run
   from random start states (T1).
-- layout_a0.png: the routed block of revision A0 (R6); layout_placed.png:
-  the placed block of R6, and layout_a0_units.png the final block of A0,
-  each unit in its own colour.
+- layout_a0.png: the routed block of revision A0 (R12); layout_placed.png:
+  the placed block of R6, and layout_a0_units.png the final block of A0
+  (R12), each unit in its own colour.
 - run_eco_b0.rst: revision B0's ECO rounds (runs B0 r0 and B0 r1), their
   change counts, eqcheck and the worst hold at FF by path class.
 - views_manifest.txt: sizes and sha256 of the built views that are not
