@@ -98,6 +98,9 @@ A15    R12      slack, electrical (355fcfe), again beside B16          2 passed:
                                                                        hold +3.4 ps
 B16    R12, B0  slack, electrical (355fcfe)                            2 passed: setup +19.5 / +8.6 ps,
                                                                        hold +3.4 ps
+A16    R12      design, bench, placement, macros, grid, routing,       11 passed; die area 61,339 um2
+                structure, crossings, size, goals, rebuilt             (goal at most 61,339)
+B17    R12, B0  frozen, placement, routing, rebuilt                    4 passed
 ====== ======== ====================================================== =======================================
 
 Bench figures come from run A5: hit_per_kcycle 1000, hit_latency_cycles 5,
@@ -150,7 +153,8 @@ slvt-check.
 - signoff.csv: the figures of runs A5 (A0) and B11 (B0), written by
   ``--record``; not yet renewed for R12.
 - signoff_a15.txt, signoff_a15_paths.txt, signoff_b16.txt,
-  signoff_b16_paths.txt: console and worst paths of runs A15 and B16 on R12.
+  signoff_b16_paths.txt: console and worst paths of runs A15 and B16 on R12;
+  signoff_a16.txt, signoff_b17.txt: console of runs A16 and B17 on R12.
 - run_place.rst: cells by unit, placed worst paths and global-route
   congestion of layout R6.
 - run_formal.rst: the proofs of the range check (F1) and the reset run
