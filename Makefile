@@ -20,7 +20,7 @@ export THREADS
 
 .PHONY: all synth floorplan place cts groute route eco final views check-floorplan check-cases clean FORCE
 .PHONY: b0 b0-eco eqcheck-b0 layout-check layout-check-b0 slvt-check slvt-check-final eco-changes-cases frozen-check b0-rounds
-.PHONY: lint xcheck formal formal-cases reset-start unit bench-contexts bench mutants ci-bench early eqcheck scan-sim clock-report picture picture-place picture-units signoff ci
+.PHONY: lint xcheck formal formal-cases reset-start unit bench-contexts bench-contexts-profile bench mutants ci-bench early eqcheck scan-sim clock-report picture picture-place picture-units signoff ci
 all: place
 
 # ----------------------------------------------------------------------------
@@ -362,6 +362,11 @@ formal-cases:
 # target (README section 2), so CI does not run it.
 bench-contexts:
 	CONTEXTS=100 BENCH_BUILD=$(BUILD)/bench_contexts THREADS=$(THREADS) \
+	  tests/run_bench.sh verilator "+test=misses +contexts=100 +lines=2400 +read_ns=96"
+
+# The same run with tb/profile/vmw_walk_profile.sv bound into the block
+bench-contexts-profile:
+	PROFILE=1 CONTEXTS=100 BENCH_BUILD=$(BUILD)/bench_contexts_profile THREADS=$(THREADS) \
 	  tests/run_bench.sh verilator "+test=misses +contexts=100 +lines=2400 +read_ns=96"
 
 unit:

@@ -98,3 +98,49 @@ takes in the waves of the first 4,000 cycles. Deeper fill queues (16 and 32
 entries, tried in scratch copies) shortened the waves but left the sustained
 rate unchanged. The run misses the target and stays out of CI (README
 section 2).
+
+Run V8 is ``make bench-contexts-profile`` on commit e5da243, the same run
+with tb/profile/vmw_walk_profile.sv bound into the block. Over 8,000 cycles
+from cycle 594 it counts the contexts in each state and times each read
+inside the block.
+
+======================= ========== ================
+State                   Contexts   Cycles a walk
+======================= ========== ================
+free                    1.24       4.9
+waiting for the arbiter 1.55       6.1
+read in flight          93.52      366.0
+waiting for the fill    2.66       10.4
+done, held              1.02       4.0
+======================= ========== ================
+
+A walk takes 391 cycles in this window, 311 of them in the memory. The 55
+cycles that a read in flight spends inside the block come from the grant to
+the AR handshake (5.9 cycles a read) and from the memory's due time to the
+context's update (about 12 cycles a read). The return stage was held by a
+leaf beat in 8.0% of cycles, and the fill queue had no room in 9.2%.
+
+Four changes were then tried in scratch copies, each on top of the one
+before, with the miss run alone (none was run through the other tests).
+
+=========================================================== ========= ==============
+Change (scratch copy)                                       Miss rate Cycles a walk
+=========================================================== ========= ==============
+none (commit e5da243)                                       80%       385
+fill queue of 16 entries                                    82%       376
+R crossing FIFO of 16 entries                               82%       376
+empty flags of both crossings without their register        83%       372
+fill reads the tags of bank 0 alone, so lookups to the      83%       371
+other banks go on beside it
+=========================================================== ========= ==============
+
+After the last change a walk spends about 60 cycles inside the block: 5.0
+cycles a read from the grant to the AR handshake and 6.3 from the due time
+to the context's update, 11.6 cycles a walk waiting for the fill, 6.1 for
+the arbiter, 4.0 held after the fill and 4.3 free before the next request
+takes the context. At 32 contexts, where nothing queues, it spends about 46.
+The target of 85% at 100 contexts allows 55. The remaining cycles lie in
+the read path's register stages, the two clock crossings of each of the
+three reads and the cache fill of three cycles, at about 0.27 fills a
+cycle. Cutting them changes the read path and the cache fill, which is work
+for a reviewed change of the architecture, and fault 4 stays open.

@@ -8,7 +8,8 @@
 #   with none given, every run of the sign-off list is taken.
 # Environment: BENCH_BUILD (build folder, default build/bench), PERIOD_NS (clk_core
 # period, default 0.9259), THREADS (build threads, default 3), CONTEXTS (walk
-# contexts of the block, default 32).
+# contexts of the block, default 32), PROFILE (1 binds tb/profile/vmw_walk_profile.sv
+# into the block, which prints where the walks spend their cycles).
 
 set -u
 cd "$(dirname "$0")/.."
@@ -57,6 +58,9 @@ files="$build/files.f"
   echo rtl/vmw_pkg.sv
   ls rtl/*.sv | grep -v '^rtl/vmw_pkg.sv$' | grep -v '^rtl/ojai_vmw.sv$'
   echo "$top_file"
+  if [ "${PROFILE:-0}" = 1 ]; then
+    echo tb/profile/vmw_walk_profile.sv
+  fi
   ls tb/models/*.sv
   echo tb/vmw_ref_pkg.sv
   echo tb/vmw_axi_mem.sv
