@@ -129,7 +129,8 @@ slvt-check.
 
 - run_repairs.rst: the repairs after release 1.0 and their bench cases,
   failing on the RTL of release 1.0 and passing after (V5, V6), and the
-  misses with 100 contexts (V7).
+  misses with 100 contexts (V7), their profile (V8) and four trial
+  changes.
 - run_layout_r12.rst: the layouts of the repaired design (R7 to R12), their
   causes and changes.
 - run_size.rst: the size decision (S96, S32).

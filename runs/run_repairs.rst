@@ -114,10 +114,10 @@ waiting for the fill    2.66       10.4
 done, held              1.02       4.0
 ======================= ========== ================
 
-A walk takes 391 cycles in this window, 311 of them in the memory. The 55
-cycles that a read in flight spends inside the block come from the grant to
-the AR handshake (5.9 cycles a read) and from the memory's due time to the
-context's update (about 12 cycles a read). The return stage was held by a
+A walk takes 391 cycles in this window, 311 of them in the memory. Of the
+366 cycles with a read in flight, the 55 beyond the memory time come from
+the grant to the AR handshake (5.9 cycles a read) and from the memory's due
+time to the context's update (about 12 cycles a read). The return stage was held by a
 leaf beat in 8.0% of cycles, and the fill queue had no room in 9.2%.
 
 Four changes were then tried in scratch copies, each on top of the one
