@@ -120,7 +120,7 @@ the grant to the AR handshake (5.9 cycles a read) and from the memory's due
 time to the context's update (about 12 cycles a read). The return stage was held by a
 leaf beat in 8.0% of cycles, and the fill queue had no room in 9.2%.
 
-Four changes were then tried in scratch copies, each on top of the one
+Seven changes were then tried in scratch copies, each on top of the one
 before, with the miss run alone (none was run through the other tests).
 
 =========================================================== ========= ==============
@@ -132,13 +132,18 @@ R crossing FIFO of 16 entries                               82%       376
 empty flags of both crossings without their register        83%       372
 fill reads the tags of bank 0 alone, so lookups to the      83%       371
 other banks go on beside it
+fill done one cycle earlier                                 83%       372
+read arbiter's grant loads the address register at once     84%       369
+fill compares and writes in one cycle after its read        59%       520
 =========================================================== ========= ==============
 
-After the last change a walk spends about 60 cycles inside the block: 5.0
+After the fifth change a walk spends about 60 cycles inside the block: 5.0
 cycles a read from the grant to the AR handshake and 6.3 from the due time
 to the context's update, 11.6 cycles a walk waiting for the fill, 6.1 for
 the arbiter, 4.0 held after the fill and 4.3 free before the next request
-takes the context. At 32 contexts, where nothing queues, it spends about 46.
+takes the context. The sixth takes one cycle off each read's issue. The
+seventh fills in two cycles, but back-to-back fills then hold the macros in
+every cycle, lookups wait, and 24 contexts on average stand free. At 32 contexts, where nothing queues, it spends about 46.
 The target of 85% at 100 contexts allows 55. The remaining cycles lie in
 the read path's register stages, the two clock crossings of each of the
 three reads and the cache fill of three cycles, at about 0.27 fills a
