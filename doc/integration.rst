@@ -11,8 +11,9 @@ Both run ``clk_noc`` at 1.25 GHz (800 ps). Release 1.0, the design of commit
 d2d7e86, was signed off in both revisions (release runs A7 and B12). The
 design has since changed to mend four faults (doc/design_review.rst section
 1.4): the views under views/ are now those of layout R12, in the same outline
-but with the pins placed again for the changed netlist, and the whole
-sign-off of both revisions on R12 has not been run yet (README section 2).
+but with the pins placed again for the changed netlist. On R12, revision A0
+is signed off (whole run A17), and revision B0 has passed every check but
+the timing audit (run B21, README section 2).
 Against release 1.0 the ports differ in two ways: most pins have moved along
 their edges, and each reset port now also reaches its domain's handshake
 outputs (section 6).
@@ -134,17 +135,17 @@ M9 pins must stay within 2.5% less the block's worst. The following table gives
 that remainder, computed as 2.5% minus the worse of VDD and VSS, and in
 millivolts at 0.63 V.
 
-======== ============================= ====== ====== ================ ================
-Revision Run                           VDD    VSS    Block's worst    Left to the chip
-======== ============================= ====== ====== ================ ================
-A0       A5                            1.31%  1.44%  1.44% (9.07 mV)  1.06% (6.68 mV)
-B0       B8, on the earlier B0 layout  1.34%  1.47%  1.47% (9.26 mV)  1.03% (6.49 mV)
-======== ============================= ====== ====== ================ ================
+======== ============================= ====== ====== ================= ================
+Revision Run                           VDD    VSS    Block's worst     Left to the chip
+======== ============================= ====== ====== ================= ================
+A0       A17, layout R12               2.42%  1.62%  2.42% (15.22 mV)  0.08% (0.53 mV)
+B0       B21, layout R12               2.48%  1.67%  2.48% (15.62 mV)  0.02% (0.13 mV)
+A0       A5, release 1.0               1.31%  1.44%  1.44% (9.07 mV)   1.06% (6.68 mV)
+======== ============================= ====== ====== ================= ================
 
-The present B0 layout has no recorded IR drop run (section 9), so a chip that
-uses B0 should keep to the smaller remainder. Each copy draws 161.83 mW at TT
-with the bench workload (A0, run A5). Run B5 gave 165.18 mW for B0 on the
-earlier layout R5.
+On R12 the block's VDD drop leaves the chip's grid almost nothing (section
+9). Each copy draws 164.8 mW at TT with the bench workload in A0 (run A17)
+and 167.9 mW in B0 (run B21).
 
 3 Clocks
 ========
@@ -360,9 +361,12 @@ the top with the netlist and SPEF gives the exact figure.
 - The walk state is kept in flops rather than in the context macros, 190 bits
   per context at about 1,450 cells each, so ``CONTEXTS`` stands at 32, the
   bottom of the accepted range (doc/spec.rst section 4.1).
-- The whole sign-off of both revisions on layout R12 has not been run; the
-  figures of sections 4 to 8 that name runs A5, B8 or B11 are those of
-  release 1.0.
+- Revision B0 on layout R12 has no finished timing audit (clocks, sdc,
+  constrained, exceptions), so it is not signed off. The figures of
+  sections 4 to 8 that name runs A5, B8 or B11 are those of release 1.0.
+- The static IR drop on VDD is 2.42% (A0, run A17) and 2.48% (B0, run
+  B21) on R12, at a port buffer of the west edge, which leaves the chip's
+  grid 0.08% and 0.02% (section 2).
 - The ``clk_core`` skew over all registers is 68.6 ps at SS on R12, because
   the registers behind clock gates arrive late, while the port registers stay
   within 24.6 ps of the mean (runs/clock_report_a0.txt).

@@ -36,6 +36,10 @@ R11    de98e49  repair (A0)    +12.7        +36.5        +3.5 / +6.4   0        
 R12    355fcfe  repair (A0)    +12.7        +7.6         +3.4 / +6.4   0          0         116,052 / 71%
 B0     355fcfe  ECO round 1    +12.8        +7.6         +3.4 / +6.4   0          0         116,052 / 71%
                 at 1.12 GHz
+R13    V9 patch global route   -64.8        +4.2         +0.9 / +7.2   --         438 left  81,417 (synth)
+       on       (trial, 4                                                         after
+       81102f1  threads)                                                          detailed
+                                                                                  route
 ====== ======== ============== ============ ============ ============= ========== ========= ===============
 
 Sign-off runs, each named in runs/run_signoff.rst. Each A run is
@@ -101,6 +105,15 @@ B16    R12, B0  slack, electrical (355fcfe)                            2 passed:
 A16    R12      design, bench, placement, macros, grid, routing,       11 passed; die area 61,339 um2
                 structure, crossings, size, goals, rebuilt             (goal at most 61,339)
 B17    R12, B0  frozen, placement, routing, rebuilt                    4 passed
+A17    R12      whole run (e5da243), --record                          SIGNOFF PASS, 29 checks; setup +23.2 /
+                                                                       +8.6 ps, hold +3.4 ps, IR 2.42%
+B18    R12, B0  whole run, -j 4, beside A17                            stopped for memory after 4 minutes
+B19    R12, B0  whole run, -j 3, beside A17's audit                    stopped for memory after 26 minutes;
+                                                                       the 11 checks that ended passed
+B20    R12, B0  clocks, sdc, constrained, exceptions, -j 2             stopped after 35 minutes, before the
+                                                                       audit's first port
+B21    R12, B0  every check but clocks, sdc, constrained,              26 passed, SIGNOFF PARTIAL; setup
+                exceptions; --record                                   +19.5 / +8.6 ps, hold +3.4 ps, IR 2.48%
 ====== ======== ====================================================== =======================================
 
 Bench figures come from run A5: hit_per_kcycle 1000, hit_latency_cycles 5,
@@ -129,8 +142,8 @@ slvt-check.
 
 - run_repairs.rst: the repairs after release 1.0 and their bench cases,
   failing on the RTL of release 1.0 and passing after (V5, V6), and the
-  misses with 100 contexts (V7), their profile (V8) and four trial
-  changes.
+  misses with 100 contexts (V7), their profile (V8), trial changes, the
+  read path's change V9 and its trial layout R13.
 - run_layout_r12.rst: the layouts of the repaired design (R7 to R12), their
   causes and changes.
 - run_size.rst: the size decision (S96, S32).
@@ -140,7 +153,8 @@ slvt-check.
 - run_signoff.rst: the ring in the row, repair on the routed layout, B0, the
   split clock leaf, and the sign-off runs (R4 to R6, S1, A1 to A6, B1 to
   B12; B0 is signed off by B11 in section 8; the release runs A7 and B12
-  in sections 9 and 10).
+  in sections 9 and 10; run A17 on R12 in section 11 and runs B18 to B21
+  in section 12).
 - signoff_a3.txt to signoff_b12.txt: each run's console
   output; release_a7.txt and release_b12.txt: the end of the release runs'
   ``make signoff`` output (the verdict and the project's own layout checks); signoff_a3_paths.txt, signoff_b3_paths.txt, signoff_a5_paths.txt,
@@ -151,8 +165,13 @@ slvt-check.
   and B12.
 - clock_report_a0.txt, clock_report_b0.txt: the project's clock report on
   the final layouts of R12.
-- signoff.csv: the figures of runs A5 (A0) and B11 (B0), written by
-  ``--record``; not yet renewed for R12.
+- signoff.csv: the figures written by ``--record``: A0's by run A17 on
+  R12, B0's by run B21 on R12 for its checks and by B11 for the timing
+  audit's figures.
+- signoff_a17.txt, signoff_a17_paths.txt: console and worst paths of run
+  A17; signoff_b21.txt, signoff_b21_paths.txt: those of run B21.
+- patches/read_path_v9.patch: the read path's change of run V9, not in the
+  RTL (run_repairs.rst section 4).
 - signoff_a15.txt, signoff_a15_paths.txt, signoff_b16.txt,
   signoff_b16_paths.txt: console and worst paths of runs A15 and B16 on R12;
   signoff_a16.txt, signoff_b17.txt: console of runs A16 and B17 on R12.

@@ -149,3 +149,45 @@ the read path's register stages, the two clock crossings of each of the
 three reads and the cache fill of three cycles, at about 0.27 fills a
 cycle. Cutting them changes the read path and the cache fill, which is work
 for a reviewed change of the architecture, and fault 4 stays open.
+
+Run V9 is the read path's change that followed, in a scratch worktree on
+top of commit 81102f1. It keeps three of the trial changes (the fill queue
+of 16 entries, sized by ``CONTEXTS`` so that it stays at eight up to 64
+contexts, the empty flags without their register, and the one-stage grant),
+drops the others, and adds one more. A root or directory beat whose walk goes on loads the AR register
+straight from the return stage whenever the register is free, ahead of the
+arbiter, so its context skips WALK_ISSUE. The change stands as
+runs/patches/read_path_v9.patch (RTL, doc/spec.rst, and ``bench-contexts``
+among the CI steps).
+
+=================================== ================== ========== ========
+Miss run                            Read latency       Before     V9
+=================================== ================== ========== ========
+100 contexts, seed 1                96 ns              80%        85%
+100 contexts, seeds 2 and 3         96 ns              --         85%
+100 contexts, B0's period           96 ns              --         85%
+100 contexts                        100 ns             --         86%
+100 contexts                        120 ns             --         89%
+100 contexts                        80 ns              --         80%
+64 contexts                         96 ns              85%        87%
+32 contexts (bench list)            100 ns             88%        90%
+=================================== ================== ========== ========
+
+With V9 the profile gives 368 cycles a walk: 4.9 free, 3.4 waiting for the
+arbiter, 344.3 with a read in flight, 11.6 waiting for the fill and 4.0
+held. All eleven runs of the bench list passed in both simulators at 32
+contexts, with hit latency 5 and 1,000 hits per 1,000 cycles, and so did
+the unit benches, lint and xcheck. At 80 ns the target is missed, because
+the block's own cycles weigh more against a shorter round trip.
+
+The trial layout R13 of V9 (``make layout-check THREADS=4`` in the scratch
+build) synthesized to 81,417 cells and 20,674 flops. After placement the
+worst setup path was -127.9 ps, from the cache queue's head register
+through the parity tree to a macro's write data; after the clock tree
++14.9 ps; after global routing -64.8 ps on 15 endpoints, on the lookup's
+bank select into the parity registers. Detailed routing left 438
+violations after its 12 rounds, most of them shorts, where R12's routing
+ended with none; the repair stage's routing rose again to over 1,000
+violations and was stopped after 22 minutes. The changed paths themselves
+(the read grant and the empty flags) were not among the worst. V9 therefore
+stays out of the RTL until its layout routes clean.

@@ -592,3 +592,92 @@ drc, lvs         128 of 640 windows, 87,973 markers in the 14 rules that
 rtl, equiv       978 of 59,805 compare points rest on 20,000 random cycles
 rebuilt          4 of 4: the committed LEF and Liberty of B0 equal those built
 ================ ============================================================
+
+11 Run A17: whole run of revision A0 on layout R12
+=================================================
+
+Run A17 is ``signoff run signoff/ojai_vmw.toml --record -j 6`` on layout R12
+(built from commit 355fcfe), started at commit e5da243, whose later commits
+change no input of the sign-off command. It ran from 08:44 to 12:13 UTC and
+ended in ``SIGNOFF PASS`` with 29 checks passed; frozen, antenna, levels and
+faults had nothing to judge, and record wrote its 17 figures to
+runs/signoff.csv (runs/signoff_a17.txt). An earlier start with ``--release``
+and ``--record`` together was refused by the command before any check ran.
+
+Every check but the audit's four had ended after 4,470 s (mutants last); the
+audit's checks ended at 12,506 s, 3 hours 28 minutes in all. The audit's
+functional mode wrote 11 to 19 port entries a minute in its second pass
+while B0's runs and a layout build shared the machine, and about 90 a
+minute at its end.
+
+================ ============================================================
+Check            A17 result
+================ ============================================================
+slack            39 of 39; clk_core +23.2 ps, clk_noc +8.6 ps at SS; hold
+                 +3.4 ps at FF (runs/signoff_a17_paths.txt, the same figures
+                 as A15)
+clocks           16 of 16; clock-pin slew at TT 51.6 ps (at most 60); port
+                 registers within 27.2 ps (clk_core, at most 46.3) and 9.9
+                 ps (clk_noc, at most 40) of the mean at SS
+constrained      19 of 19; 90,142 timed endpoints; the resets are timed by
+                 set_max_delay alone
+exceptions       3 of 3; 13 exceptions, 3,440 excepted endpoints
+goals            4 of 4; die area 61,338.9 um2, miss rate 88%
+ir               VDD 2.42% at an input-port buffer of the west edge, VSS
+                 1.62% (at most 2.5%)
+power            164.8 mW at TT on the bench workload, 135.3 mW of it in the
+                 macros
+bench, coverage  15 of 15 bench items; lines 98.5%, branches 97.8%
+mutants          26 of 30 and 19 of 20 caught; survivors 1, 3, 14 and 27 of
+                 the whole draw and 109 of the control draw
+drc, lvs         128 of 640 windows, 0 violations, 95,743 markers in the 14
+                 rules that are not judged; metal traced to the cells' pins
+rtl, equiv       1,004 of 64,522 compare points rest on 20,000 random cycles
+rebuilt          4 of 4: the committed LEF and Liberty of A0 equal those built
+================ ============================================================
+
+VDD's drop rose from 1.31% in release 1.0 (A7) to 2.42%, 0.08 points under
+the limit. Its worst point is a port buffer at the west edge (x = 1.4 um,
+y = 44.6 um), one of those that the routed repair of R12 added. The cause
+was not studied further in this session.
+
+12 Runs B18 to B21: revision B0 on layout R12
+=============================================
+
+B0's whole run could not be placed beside A17, since both together passed
+the machine's memory. Run B18 (``-j 4``) and run B19 (``-j 3``), each
+started beside A17's timing audit, were stopped by a memory watch at 45.5
+GB, 4 and 26 minutes in; B19 had passed lock, rebuilt, placement, size,
+design, structure, frozen, equiv, lvs, grid and crossings. Run B20, the
+audit's four checks alone (``--only clocks,sdc,constrained,exceptions -j
+2``), was stopped 35 minutes in, before its search of the first port,
+because at the audit's rate of that day it could not have ended within the
+session (a first start without ``--record`` had been stopped after 18
+minutes to add it). Run B21 is every other check
+(``--only`` all but the audit's four, ``--record -j 6``) after A17 had
+ended.
+
+Run B21 ran from 12:20 to 13:27 UTC after A17 had ended, beside a layout
+build and a CI trial, and ended in ``SIGNOFF PARTIAL`` with 26 checks
+passed; clocks, sdc, constrained and exceptions were not run
+(runs/signoff_b21.txt, runs/signoff_b21_paths.txt). Its 13 figures were
+written to runs/signoff.csv; the audit's figures of B0 there are still
+those of B11.
+
+================ ============================================================
+Check            B21 result
+================ ============================================================
+slack            39 of 39; clk_core +19.5 ps, clk_noc +8.6 ps at SS; hold
+                 +3.4 ps at FF
+frozen           7 of 7: logic, pins, outline, clock tree, M8, V8, M9
+goals            5 of 5; die area 61,338.9 um2, clk_core period 0.8929 ns
+ir               VDD 2.48% at the same port buffer as A17's, VSS 1.67% (at
+                 most 2.5%)
+power            167.9 mW at TT on the bench workload
+bench, coverage  lines 98.5%, branches 97.8%
+mutants          26 of 30 and 19 of 20 caught, the survivors of A17
+drc, lvs         128 of 640 windows, 0 violations, 95,740 markers in the 14
+                 rules that are not judged; metal traced to the cells' pins
+rtl, equiv       1,001 of 64,522 compare points rest on 20,000 random cycles
+rebuilt          4 of 4: the committed LEF and Liberty of B0 equal those built
+================ ============================================================
