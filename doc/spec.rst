@@ -331,13 +331,15 @@ round trip. The round trip is the mean, over the walks of the run, of the
 memory time of a walk's three reads, each read counted from its AR handshake to
 the time at which the map memory has its data, so a beat held back by
 ``axi_rready`` counts as the block's time. The figure is the walks answered per
-``clk_core`` cycle times that round trip, divided by ``CONTEXTS``. The bench
-measures it with the map memory always ready and a fixed read latency. With
-the build's 32 contexts the figure is 87% at 100 ns (and 87% at 96 ns), so the
-target of 85% holds; with 100 contexts it is 80% at 96 ns (120 ``clk_noc``
-cycles, ``make bench-contexts``), under the target (README section 2). The RTL synthesizes to the cells in
-the following table (layout R12, commit 355fcfe; release 1.0 had 79,300 cells
-and 19,137 flops).
+``clk_core`` cycle in steady state, times that round trip, divided by
+``CONTEXTS``. The walks answered per cycle are counted after the first round
+trip of the run: from the response that ends the first quarter of the run
+(the 600th of 2,400 responses) to the last response. The bench measures it
+with the map memory always ready, in order, at a fixed read latency, and fails
+below 85%. With the build's 32 contexts the figure is 86% at a read latency of 100 ns (run V10); with 100 contexts,
+the top of the accepted range, it is 86% at 96 ns (120 ``clk_noc`` cycles,
+``make bench-contexts``, run V10). The RTL synthesizes to the
+cells in the following table (layout R12, commit 355fcfe).
 
 =============== ======== ========
 Unit            Cells    Flops

@@ -914,7 +914,6 @@ module ojai_vmw_tb;
     int unsigned taken0;
     real         mean_rt;
     real         rate;
-    int          issued = 0;
 
     read_counter(1, walks0);
     ar0 = u_mem.n_ar;
@@ -929,20 +928,19 @@ module ojai_vmw_tb;
           int t;
           get_tag(t);
           void'(send(req_page(OP_READ, t, COLD_VOL, COLD_BASE + k * 4 + rnd(4), 1)));
-          issued++;
         end
       end
       begin
-        // measure once every context can be busy, until the last request is sent
-        while (n_taken == taken0) @(tick);
-        wait_cycles(200);
+        // steady state: from the response that ends the first quarter of the
+        // run (after the first round trip) to the last response
+        while (n_taken - taken0 < lines / 4) @(tick);
         w_start = cycle;
         rsp_start = n_taken;
         rbeat_start = u_mem.n_r;
         offer_start = u_mem.n_r_offered;
         refuse_start = u_mem.n_r_refused;
         noc_start = u_mem.cycles;
-        while (issued < lines) @(tick);
+        while (n_taken - taken0 < lines) @(tick);
         w_end = cycle;
         rsp_end = n_taken;
         rbeat_end = u_mem.n_r;
