@@ -358,8 +358,8 @@ formal-cases:
 	SBY=$(SBY) scripts/formal_cases.sh $(abspath $(BUILD))/formal_cases
 
 # The walk rate with the most contexts that the specification accepts, at a
-# read latency of 120 clk_noc cycles, in a bench built for it. It misses the
-# target (README section 2), so CI does not run it.
+# read latency of 120 clk_noc cycles, in a bench built for it; the run fails
+# below the target of 85% (doc/spec.rst section 8).
 bench-contexts:
 	CONTEXTS=100 BENCH_BUILD=$(BUILD)/bench_contexts THREADS=$(THREADS) \
 	  tests/run_bench.sh verilator "+test=misses +contexts=100 +lines=2400 +read_ns=96"
@@ -471,7 +471,7 @@ signoff:
 # ----------------------------------------------------------------------------
 
 # Each step with the step it needs
-CI_STEPS := lint xcheck formal formal-cases reset-start unit ci-bench synth floorplan:synth place:floorplan \
+CI_STEPS := lint xcheck formal formal-cases reset-start unit ci-bench bench-contexts synth floorplan:synth place:floorplan \
             check-floorplan:floorplan check-cases:floorplan early:place cts:place groute:cts \
             route:groute eco:route layout-check:eco eqcheck:eco b0-eco:eco eqcheck-b0:b0-eco \
             eco-changes-cases:b0-eco layout-check-b0:b0-eco slvt-check:b0-eco

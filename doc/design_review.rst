@@ -118,10 +118,9 @@ P2    after a core reset cuts a WRITE page, that WRITE       high     each run o
 P3    ``req_ready``, ``rsp_valid`` and the AXI valid and     medium   a second chain of two flops with asynchronous set and reset in    edge monitors on both clocks;             pass, V6;
       ready outputs are high at up to three edges with                each reset synchronizer gates the handshake outputs               ``+test=reset``: resets at high           crossings
       their reset port low                                                                                                              handshakes                                pass, A8
-P4    with 100 contexts the return path carries about 0.55   medium   read-address crossing FIFO and fill queue of eight entries; a     ``make bench-contexts`` (100 contexts,    80%, V7;
-      reads a cycle, not the one that R5 assumed, and                 fill read starts on the push                                      96 ns)                                    86% after
-      misses reach 57% of the bound                                                                                                                                               the start-up;
-                                                                                                                                                                                  open
+P4    with 100 contexts the return path carries about 0.55   medium   read-address crossing FIFO and fill queue of eight entries; a     ``make bench-contexts`` (100 contexts,    pass, 86%,
+      reads a cycle, not the one that R5 assumed, and                 fill read starts on the push                                      96 ns, steady state; doc/spec.rst         V10
+      misses reach 57% of the bound                                                                                                     section 8)
 P5    CI judges neither B0's last round nor the SLVT share   medium   make layout-check-b0 and make slvt-check in CI, each with bad     bad cases under tests/cases               each fails,
       of the layouts after placement                                  cases; slvt-check-final in make signoff                                                                     CI
 ===== ====================================================== ======== ================================================================= ========================================= ==========

@@ -114,6 +114,8 @@ B20    R12, B0  clocks, sdc, constrained, exceptions, -j 2             stopped a
                                                                        audit's first port
 B21    R12, B0  every check but clocks, sdc, constrained,              26 passed, SIGNOFF PARTIAL; setup
                 exceptions; --record                                   +19.5 / +8.6 ps, hold +3.4 ps, IR 2.48%
+A18    R12      design, bench (317c0d4, miss rate in steady state),    2 passed, SIGNOFF PARTIAL; miss rate
+                --record                                               86%, hit latency 5, 1,000 hits a kcycle
 ====== ======== ====================================================== =======================================
 
 Bench figures come from run A5: hit_per_kcycle 1000, hit_latency_cycles 5,

@@ -1,5 +1,5 @@
 ===========================================
-Repairs after release 1.0 (runs V5, V6, V7)
+Repairs after release 1.0 (runs V5 to V10)
 ===========================================
 
 Four faults of the design of release 1.0 (commit d2d7e86) were mended in
@@ -191,3 +191,43 @@ ended with none; the repair stage's routing rose again to over 1,000
 violations and was stopped after 22 minutes. The changed paths themselves
 (the read grant and the empty flags) were not among the worst. V9 therefore
 stays out of the RTL until its layout routes clean.
+
+Run V10 counts the walk rate in steady state, as doc/spec.rst section 8
+now defines it (commit 317c0d4): the misses run counts the responses from
+the one that ends the first quarter of the run to the last, where it had
+counted from 200 cycles after the first response to the last request sent.
+The bound and its round trip are unchanged. The bench was built once for
+each ``CONTEXTS`` value in Verilator and run with the read latency and the
+``clk_core`` period below (seeds 1 to 3 gave the same figures).
+
+==================== ============ =========== =========== ===========
+CONTEXTS (lines)     clk_core     96 ns       100 ns      120 ns
+==================== ============ =========== =========== ===========
+32 (1,536)           925.9 ps     86%         86%         88%
+32 (1,536)           892.9 ps     86%         87%         89%
+100 (2,400)          925.9 ps     86%         86%         88%
+100 (2,400)          892.9 ps     86%         86%         88%
+==================== ============ =========== =========== ===========
+
+Every run passed. The same bench on the RTL of release 1.0 (commit
+d2d7e86, in a scratch worktree, 100 contexts at 96 ns) gave 57% and
+failed, with the R channel's ``axi_rready`` low in 3,852 of 9,164 offers
+against none in the present RTL:
+
+.. code-block:: text
+
+   NOTE misses: 1800 walks in 9719 cycles, mean walk round trip 311.0 cycles, 100 contexts
+   NOTE R channel busy 0.472 beats per clk_noc cycle, rready low in 3852 of 9164 offers
+   CHECK FAILED: walk rate 57% of contexts over round trip, below 85
+
+The present RTL, at the same point:
+
+.. code-block:: text
+
+   NOTE misses: 1800 walks in 6488 cycles, mean walk round trip 311.0 cycles, 100 contexts
+   NOTE R channel busy 0.702 beats per clk_noc cycle, rready low in 0 of 5269 offers
+   FIGURE miss_rate_pct 86
+
+``make bench-contexts`` is now among the CI steps. The read path's change V9 is not needed for the
+target and stays a patch (runs/patches/read_path_v9.patch, which applies
+at commit 81102f1).

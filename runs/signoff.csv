@@ -2,7 +2,7 @@ name,figure,value
 ojai_vmw,bench_cycles,48002
 ojai_vmw,bench_hit_latency_cycles,5
 ojai_vmw,bench_hit_per_kcycle,1000
-ojai_vmw,bench_miss_rate_pct,88
+ojai_vmw,bench_miss_rate_pct,86
 ojai_vmw,cell_area_um2,17102.6
 ojai_vmw,core_area_um2,60152.1
 ojai_vmw,die_area_um2,61338.9
