@@ -338,8 +338,10 @@ trip of the run: from the response that ends the first quarter of the run
 with the map memory always ready, in order, at a fixed read latency, and fails
 below 85%. With the build's 32 contexts the figure is 86% at a read latency of 100 ns (run V10); with 100 contexts,
 the top of the accepted range, it is 86% at 96 ns (120 ``clk_noc`` cycles,
-``make bench-contexts``, run V10). The RTL synthesizes to the
-cells in the following table (layout R12, commit 355fcfe).
+``make bench-contexts``, run V10). At shorter read latencies the block's
+own cycles of each walk weigh more, and with 100 contexts the figure is 83%
+at 88 ns. The RTL synthesizes to the cells in the following table (layout
+R12, commit 355fcfe).
 
 =============== ======== ========
 Unit            Cells    Flops

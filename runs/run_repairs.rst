@@ -198,18 +198,22 @@ the one that ends the first quarter of the run to the last, where it had
 counted from 200 cycles after the first response to the last request sent.
 The bound and its round trip are unchanged. The bench was built once for
 each ``CONTEXTS`` value in Verilator and run with the read latency and the
-``clk_core`` period below (seeds 1 to 3 gave the same figures).
+``clk_core`` period below (seeds 1 to 3 gave the same figures at 96, 100
+and 120 ns).
 
-==================== ============ =========== =========== ===========
-CONTEXTS (lines)     clk_core     96 ns       100 ns      120 ns
-==================== ============ =========== =========== ===========
-32 (1,536)           925.9 ps     86%         86%         88%
-32 (1,536)           892.9 ps     86%         87%         89%
-100 (2,400)          925.9 ps     86%         86%         88%
-100 (2,400)          892.9 ps     86%         86%         88%
-==================== ============ =========== =========== ===========
+==================== ============ ======= ======= ======= ======= =======
+CONTEXTS (lines)     clk_core     80 ns   88 ns   96 ns   100 ns  120 ns
+==================== ============ ======= ======= ======= ======= =======
+32 (1,536)           925.9 ps     84%     85%     86%     86%     88%
+32 (1,536)           892.9 ps     84%     85%     86%     87%     89%
+100 (2,400)          925.9 ps     78%     83%     86%     86%     88%
+100 (2,400)          892.9 ps     80%     84%     86%     86%     88%
+==================== ============ ======= ======= ======= ======= =======
 
-Every run passed. The same bench on the RTL of release 1.0 (commit
+Every run at 96 ns and above passed. At shorter read latencies the walk's
+own cycles inside the block, about 80 of 391 at 100 contexts (run V8), weigh
+more against the memory time, and the runs below 85% failed. The same bench
+on the RTL of release 1.0 (commit
 d2d7e86, in a scratch worktree, 100 contexts at 96 ns) gave 57% and
 failed, with the R channel's ``axi_rready`` low in 3,852 of 9,164 offers
 against none in the present RTL:
