@@ -25,8 +25,8 @@ R3    a sequential first write into a line answers page      high     each conte
       p+1 with page p's extent                                        line waits for the first and reads the leaf again                 one line
 R4    writes into a missing leaf each create a leaf          high     the directory line is owned from leaf creation to the link's      ``+test=alloc``: 2 and 256 writes into    pass, CI
                                                                       write response; others wait and read again                        one missing leaf
-R5    128 contexts exceed the return path                    medium   ``CONTEXTS`` at most 100                                          ``+test=misses``: miss rate and return    pass, 88%
-                                                                                                                                        path share
+R5    128 contexts exceed the return path                    medium   ``CONTEXTS`` at most 100                                          ``+test=misses``: miss rate and return    pass, 86%,
+                                                                                                                                        path share                                A18
 R6    a reset of one domain corrupts the asynchronous FIFOs  high     request and acknowledge between domains; both halves cleared      ``+test=reset``; AXI unit bench           pass, CI
                                                                       together; AW issued with its W beat
 R7    the 4-bit generation wraps onto cached words           high     the 16th volume write waits for idle and sweeps the cache         ``+test=config``                          pass, CI
@@ -119,8 +119,8 @@ P3    ``req_ready``, ``rsp_valid`` and the AXI valid and     medium   a second c
       ready outputs are high at up to three edges with                each reset synchronizer gates the handshake outputs               ``+test=reset``: resets at high           crossings
       their reset port low                                                                                                              handshakes                                pass, A8
 P4    with 100 contexts the return path carries about 0.55   medium   read-address crossing FIFO and fill queue of eight entries; a     ``make bench-contexts`` (100 contexts,    pass, 86%,
-      reads a cycle, not the one that R5 assumed, and                 fill read starts on the push                                      96 ns, steady state; doc/spec.rst         V10
-      misses reach 57% of the bound                                                                                                     section 8)
+      reads a cycle, not the one that R5 assumed, and                 fill read starts on the push                                      96 ns, steady state; doc/spec.rst         V10; CI
+      misses reach 57% of the bound                                                                                                     section 8)                                trial
 P5    CI judges neither B0's last round nor the SLVT share   medium   make layout-check-b0 and make slvt-check in CI, each with bad     bad cases under tests/cases               each fails,
       of the layouts after placement                                  cases; slvt-check-final in make signoff                                                                     CI
 ===== ====================================================== ======== ================================================================= ========================================= ==========

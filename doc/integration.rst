@@ -7,14 +7,11 @@ controller, a hardened ASAP7 block that translates host requests into physical
 page entries through a three-level tree in DRAM. The chip places two copies,
 one per host complex. Revision A0 runs ``clk_core`` at 1.08 GHz (925.9 ps),
 revision B0 at 1.12 GHz (892.9 ps) on the same outline, pins and power grid.
-Both run ``clk_noc`` at 1.25 GHz (800 ps). Release 1.0, the design of commit
-d2d7e86, was signed off in both revisions (release runs A7 and B12). The
-design has since changed to mend four faults (doc/design_review.rst section
-1.4): the views under views/ are now those of layout R12, in the same outline
-but with the pins placed again for the changed netlist. On R12, revision A0
-is signed off (whole run A17), and revision B0 has passed every check but
-the timing audit (run B21, README section 2).
-Against release 1.0 the ports differ in two ways: most pins have moved along
+Both run ``clk_noc`` at 1.25 GHz (800 ps). The hand-off is layout R12
+(commit 355fcfe), signed off in both revisions by the whole runs A17 (A0)
+and B22 (B0); views/ holds its LEF and Liberty (README sections 2 and 3).
+Against release 1.0 (commit d2d7e86), the design handed over before, the
+ports differ in two ways: most pins have moved along
 their edges, and each reset port now also reaches its domain's handshake
 outputs (section 6).
 
@@ -139,13 +136,12 @@ millivolts at 0.63 V.
 Revision Run                           VDD    VSS    Block's worst     Left to the chip
 ======== ============================= ====== ====== ================= ================
 A0       A17, layout R12               2.42%  1.62%  2.42% (15.22 mV)  0.08% (0.53 mV)
-B0       B21, layout R12               2.48%  1.67%  2.48% (15.62 mV)  0.02% (0.13 mV)
-A0       A5, release 1.0               1.31%  1.44%  1.44% (9.07 mV)   1.06% (6.68 mV)
+B0       B22, layout R12               2.48%  1.67%  2.48% (15.62 mV)  0.02% (0.13 mV)
 ======== ============================= ====== ====== ================= ================
 
 On R12 the block's VDD drop leaves the chip's grid almost nothing (section
 9). Each copy draws 164.8 mW at TT with the bench workload in A0 (run A17)
-and 167.9 mW in B0 (run B21).
+and 167.9 mW in B0 (run B22).
 
 3 Clocks
 ========
@@ -157,25 +153,26 @@ registers, so the top balances its interface registers against that mean. The
 following table gives, from the project's clock report with extracted
 parasitics on A0's final layout (runs/clock_report_a0.txt), each clock's mean
 insertion delay over its registers and the largest distance of its port
-registers from that mean (1,482 port registers on ``clk_core``, 2,594 on
+registers from that mean (1,482 port registers on ``clk_core``, 2,597 on
 ``clk_noc``).
 
 ====== ================ ============== =============== ============== ===============
 Corner Modes            clk_core mean  clk_core ports  clk_noc mean   clk_noc ports
                         (ps)           within (ps)     (ps)           within (ps)
 ====== ================ ============== =============== ============== ===============
-SS     func, scan_shift 286.3          24.6            248.4          14.5
-TT     func, scan_shift 213.0          15.3            191.6          12.5
-FF     func, scan_shift 172.8          14.9            160.5          12.5
+SS     func, scan_shift 301.8          24.6            263.4          8.4
+TT     func, scan_shift 225.3          18.0            197.8          8.4
+FF     func, scan_shift 183.4          14.4            161.0          8.2
 ====== ================ ============== =============== ============== ===============
 
-The shift mode counts 2,593 port registers on ``clk_noc``. B0's report
+The shift mode counts 2,596 port registers on ``clk_noc``. B0's report
 (runs/clock_report_b0.txt) gives the same figures. The specification holds the
 port registers within 30 ps of the mean at every corner (doc/spec.rst section
-9), and run A5's clocks check, with its own mean, found them within 22.0 ps
-(``clk_core``) and 15.4 ps (``clk_noc``). At SS the ``clk_core`` registers
-arrive between 254.3 and 339.4 ps, its 20 macro clock pins between 263.6 and
-315.2 ps, and the ``clk_noc`` registers between 241.7 and 262.9 ps.
+9), and the clocks check of run A17, with its own mean, found them within
+27.2 ps (``clk_core``, at SS) and 10.3 ps (``clk_noc``, at FF). At SS the
+``clk_core`` registers arrive between 278.3 and 346.9 ps (347.2 ps in B0), its
+20 macro clock pins between 280.8 and 323.5 ps, and the ``clk_noc`` registers
+between 256.9 and 271.8 ps.
 
 4 Port budgets
 ==============
@@ -186,8 +183,8 @@ interface, with a share of that clock's period as its input or output delay
 delays relative to the clock arrival at the register nearest the mean arrival
 at every corner, which the sign-off command's procedure ``at_mean_arrival``
 picks. In the views' SDC of both revisions this reference is
-``u_walk.u_match.g_ctx[3].entry_r[11]$_DFFE_PP_/CLK`` for ``clk_core`` and
-``u_axi.axi_araddr[0]$_DFF_P_/CLK`` for ``clk_noc``.
+``u_pass.st1_side[20]$_DFF_P_/CLK`` for ``clk_core`` and
+``u_axi.u_rq.g_entry[5].word_q[0]$_DFF_P_/CLK`` for ``clk_noc``.
 
 For an input, the table's value is the latest arrival at the block's pin after
 the clock edge has reached that register. For an output, it is the time that
@@ -210,12 +207,13 @@ control   scan_en, test_mode, scan_in[14:0] (in),            north clk_core 0.50
 control   scan_in[15] (in), scan_out[15] (out)               north clk_noc  0.50  400      400
 ========= ================================================== ===== ======== ===== ======== ========
 
-The tightest port path of both revisions is the input ``axi_wready`` into the
-write channel's clock gate, with +3.5 ps of setup slack at SS (runs A5 and B8,
-and the timing of B0's ECO round), so the top must keep ``axi_wready`` within
-its 400 ps. In the scan shift mode (constraints/scan_shift.sdc) both clock
-ports carry the 100 MHz shift clock (10,000 ps), and every port has a share of
-0.50, or 5,000 ps, in both revisions.
+The tightest port path of both revisions is the input ``axi_arready`` into the
+enable of the read-address channel's clock gate (``u_axi.u_ar_gate``), with
++8.6 ps of setup slack at SS (runs A17 and B22), so the top must keep
+``axi_arready`` within its 400 ps. In the scan shift mode
+(constraints/scan_shift.sdc) both clock ports carry the 100 MHz shift clock
+(10,000 ps), and every port has a share of 0.50, or 5,000 ps, in both
+revisions.
 
 The resets carry no input delay. Each is bounded by a maximum delay of 800 ps
 from its port, without clock latency, and has no hold check. The crossings
@@ -229,29 +227,28 @@ the top needs the same exceptions.
 Hold is checked at FF with 8 ps of hold uncertainty (constraints/func.sdc). The
 following table gives the worst hold slack at FF in the functional mode by
 class of path, as scripts/hold_classes.py reads it from the sign-off timer's
-endpoint list. A0's figures come from the timing of round 0 of B0's ECO, which
-is A0's final layout timed with B0's constraints. Hold checks do not depend on
-the period, so these are A0's own hold figures, and the register class equals
-the +3.1 ps of run A5. B0's figures come from run B11, the whole sign-off run
-on B0's final layout that ended in ``SIGNOFF PASS``; run B9 on the same layout
-and the timing of B0's ECO round, before filler was added, give the same four
-figures.
+endpoint list. A0's figures come from run A17, the whole sign-off run on A0's
+final layout, and the register class equals that run's hold slack of +3.4 ps.
+B0's figures come from the timing of run B22, the whole sign-off run on B0's
+final layout. The endpoint counts are A0's. B0 counts 2,936 input-port and
+38,573 register endpoints, because the worst hold paths to
+``u_rsp.out_data[8]`` and ``u_rsp.out_data[105]`` start at ``rsp_ready`` in
+B0.
 
-============ ========= ======= ======= =============================================================
+============ ========= ======= ======= ================================================================================
 Class        Endpoints A0 (ps) B0 (ps) Worst path of both revisions
-============ ========= ======= ======= =============================================================
-input port   3,094     +9.3    +9.6    req_data[69] to u_front.sk_data[69] (D)
-output port  1,118     +40.0   +40.0   u_axi.axi_wdata[125] (QN) to axi_wdata[125]
-macro pins   2,440     +5.9    +5.8    u_cache.head[147] (QN) to u_cache.u_bank2_way1.u_macro/wd_in[54]
-register     35,261    +3.1    +2.9    u_cache.entry_q[1][61] (QN) to u_front.cnt_parity[29] (SI)
-============ ========= ======= ======= =============================================================
+============ ========= ======= ======= ================================================================================
+input port   2,934     +5.6    +5.6    axi_rdata[33] to u_axi.u_rq.g_entry[5].word_q[33] (D)
+output port  1,118     +41.1   +41.1   u_axi.axi_wdata[76] (QN) to axi_wdata[76]
+macro pins   2,440     +11.2   +11.2   u_front.sq_lba[8] (QN) to u_walk.u_alloc.u_ring.u_macro/wd_in[8]
+register     38,575    +3.4    +3.4    u_axi.u_awq.g_entry[1].word_q[14] (QN) to u_axi.u_awq.g_entry[0].word_q[14] (SI)
+============ ========= ======= ======= ================================================================================
 
-An input may thus change up to 9.3 ps (A0) before the edge reaches the
-reference register without a hold fault inside the block, and the outputs have
-40.0 ps of hold margin beyond the minimum output delay of 0 ps. Flat timing at
-the chip top can read the block's internal hold a few picoseconds worse than
-the block timed alone, so the top should keep the register margin of +3.1 ps
-(A0) and +2.9 ps (B0) in mind.
+An input may thus change up to 5.6 ps before the edge reaches the reference
+register without a hold fault inside the block, and the outputs have 41.1 ps
+of hold margin beyond the minimum output delay of 0 ps. Flat timing at the chip
+top can read the block's internal hold a few picoseconds worse than the block
+timed alone, so the top should keep the register margin of +3.4 ps in mind.
 
 6 Resets
 ========
@@ -298,15 +295,17 @@ following table gives them.
 ============================== ========= ============== ===========================
 Chains                         Clock     Flops          ``scan_out`` gives
 ============================== ========= ============== ===========================
-0, 1, 3, 5, 7, 9, 11, 13       clk_core  1,100 each     the bits shifted in
-2, 4, 6, 8, 10, 12, 14         clk_core  1,101 each     their complement
-15                             clk_noc   2,630          the bits shifted in
-total                                    19,137
+0 to 3, 5 to 8, 10 to 13       clk_core  1,205 each     their complement
+4, 9, 14                       clk_core  1,206 each     the bits shifted in
+15                             clk_noc   2,634          the bits shifted in
+total                                    20,712
 ============================== ========= ============== ===========================
 
-The scan flops drive their chains from QN, so the chains of odd length invert,
-as the trace's parity shows. Chain 15 sets the load length at 2,630 shift
-cycles, which is 26.3 us at the 100 MHz shift clock (2,630 times 10 ns).
+With the four flops of the output-enable chains, the netlist holds 20,716
+flops, the count after synthesis. The scan flops drive their chains from QN,
+so the chains of odd length invert, as the trace's parity shows. Chain 15 sets
+the load length at 2,634 shift cycles, which is 26.34 us at the 100 MHz shift
+clock (2,634 times 10 ns).
 
 The two modes hold the test ports static by case analysis. The functional mode
 sets ``scan_en`` and ``test_mode`` to 0 (constraints/func.sdc). The shift mode
@@ -336,21 +335,22 @@ SDC, scan_shift    build/views/ojai_vmw_scan_shift.sdc    build/b0/views/ojai_vm
 ================== ====================================== ========================================= =========
 
 The last column compares the files' MD5 checksums. The functional SDCs differ
-only in the ``clk_core`` period and the ``clk_core`` port delays of
-section 4. B0 is a timing ECO of one round on A0's routed layout at 892.9 ps.
-The change report of that round (scripts/eco_changes.py) counts 298 resized
-and 235 re-Vt instances (533 of 122,161), 55 moved, none added or removed, and
-no macro changed, and eqcheck proves its netlist equivalent to the RTL. B0
-keeps A0's outline, pins, macros, power grid and clock tree, so the LEF is the
-same, and the timing views, netlist, GDS and SPEF differ.
+only in the ``clk_core`` period and the ``clk_core`` port delays of section 4.
+B0 is a timing ECO of one round on A0's routed layout at 892.9 ps. The change
+report of that round (scripts/eco_changes.py) counts 131 resized and 91 re-Vt
+instances (222 of 124,977), 40 moved, none added or removed, and no macro
+changed. eqcheck proves the netlists of both revisions on R12 equal to the
+RTL with ``scan_en`` at 0 (``make eqcheck`` and ``make eqcheck-b0``). B0 keeps A0's outline, pins, macros,
+power grid and clock tree, so the LEF is the same, and the timing views,
+netlist, GDS and SPEF differ.
 
 Each Liberty model is written in a session of its own corner, from the
 SPEF of that corner read back into the timer and from the functional SDC
 without ``set_driving_cell`` (flow/views.tcl), and the session stops
 without a model if the block fails setup or hold at that corner. At SS, for a
 rising clock at zero input slew, the models' clock tree paths run from
-219.8 to 319.1 ps for ``clk_core`` (319.3 ps in B0) and from 225.4 to
-259.8 ps for ``clk_noc``, against the register means of section 3. The
+241.65 to 323.80 ps for ``clk_core`` (324.14 ps in B0) and from 224.05 to
+250.36 ps for ``clk_noc``, against the register means of section 3. The
 models leave out the path exceptions with ``-through`` or ``-to``, among them
 the clock-crossing bounds, so they may be too tight there, and a flat run at
 the top with the netlist and SPEF gives the exact figure.
@@ -361,19 +361,20 @@ the top with the netlist and SPEF gives the exact figure.
 - The walk state is kept in flops rather than in the context macros, 190 bits
   per context at about 1,450 cells each, so ``CONTEXTS`` stands at 32, the
   bottom of the accepted range (doc/spec.rst section 4.1).
-- Revision B0 on layout R12 has no finished timing audit (clocks, sdc,
-  constrained, exceptions), so it is not signed off. The figures of
-  sections 4 to 8 that name runs A5, B8 or B11 are those of release 1.0.
 - The static IR drop on VDD is 2.42% (A0, run A17) and 2.48% (B0, run
-  B21) on R12, at a port buffer of the west edge, which leaves the chip's
-  grid 0.08% and 0.02% (section 2).
+  B22) on R12, which leaves the chip's grid 0.08% and 0.02% (section 2). The
+  drop is local, at the west edge between y = 40 and 50 um, where 386 port
+  buffers of ``pt_in_data`` and ``pt_in_side`` stand stacked above the
+  region of the zero detector (README section 2).
+- With the delivered 32 contexts the miss rate is 86% of its bound at read
+  latencies of 96 and 100 ns, 85% at 88 ns and 84% at 80 ns (doc/spec.rst
+  section 8, run V10); the target of 85% holds for a DRAM round trip of 88
+  ns and more.
 - The ``clk_core`` skew over all registers is 68.6 ps at SS on R12, because
   the registers behind clock gates arrive late, while the port registers stay
   within 24.6 ps of the mean (runs/clock_report_a0.txt).
 - Four mutants of the whole draw and one of the control draw survive the
-  bench (26 of 30 and 19 of 20 caught, above the limits), none proved
-  equivalent (README section 2).
-- With 100 contexts, the top of the accepted range, misses reach 80% of the
-  bound in the bench's window, under the target of 85% (README section 2).
+  bench (26 of 30 and 19 of 20 caught in runs A19 and B22, above the
+  limits), none proved equivalent (README section 2).
 - The sign-off DRC ran on 128 of the die's 640 windows, and LVS ran without
-  device extraction, since the kit has no LVS deck (run A5).
+  device extraction, since the kit has no LVS deck (runs A17 and B22).

@@ -116,6 +116,12 @@ B21    R12, B0  every check but clocks, sdc, constrained,              26 passed
                 exceptions; --record                                   +19.5 / +8.6 ps, hold +3.4 ps, IR 2.48%
 A18    R12      design, bench (317c0d4, miss rate in steady state),    2 passed, SIGNOFF PARTIAL; miss rate
                 --record                                               86%, hit latency 5, 1,000 hits a kcycle
+A19    R12      design, bench, coverage, mutants, gatesim, goals       5 passed; goals failed for want of the
+                (8938a06), --record                                    placement check's die area; mutants 26
+                                                                       of 30 and 19 of 20
+A20    R12      bench, placement, goals (8938a06)                      3 passed, SIGNOFF PARTIAL; goals 4 of 4
+B22    R12, B0  whole run (317c0d4), --record -j 8                     SIGNOFF PASS, 30 checks; setup +19.5 /
+                                                                       +8.6 ps, hold +3.4 ps, IR 2.48%
 ====== ======== ====================================================== =======================================
 
 Bench figures come from run A5: hit_per_kcycle 1000, hit_latency_cycles 5,
@@ -155,8 +161,8 @@ slvt-check.
 - run_signoff.rst: the ring in the row, repair on the routed layout, B0, the
   split clock leaf, and the sign-off runs (R4 to R6, S1, A1 to A6, B1 to
   B12; B0 is signed off by B11 in section 8; the release runs A7 and B12
-  in sections 9 and 10; run A17 on R12 in section 11 and runs B18 to B21
-  in section 12).
+  in sections 9 and 10; run A17 on R12 in section 11, runs B18 to B21
+  in section 12, run B22 and runs A18 to A20 in section 13).
 - signoff_a3.txt to signoff_b12.txt: each run's console
   output; release_a7.txt and release_b12.txt: the end of the release runs'
   ``make signoff`` output (the verdict and the project's own layout checks); signoff_a3_paths.txt, signoff_b3_paths.txt, signoff_a5_paths.txt,
@@ -168,12 +174,14 @@ slvt-check.
 - clock_report_a0.txt, clock_report_b0.txt: the project's clock report on
   the final layouts of R12.
 - signoff.csv: the figures written by ``--record``: A0's by run A17 on
-  R12, B0's by run B21 on R12 for its checks and by B11 for the timing
-  audit's figures.
+  R12, its bench figures by run A18, and B0's by run B22 on R12.
 - signoff_a17.txt, signoff_a17_paths.txt: console and worst paths of run
-  A17; signoff_b21.txt, signoff_b21_paths.txt: those of run B21.
+  A17; signoff_b21.txt, signoff_b21_paths.txt: those of run B21;
+  signoff_b22.txt, signoff_b22_paths.txt: those of run B22;
+  signoff_a18.txt, signoff_a19.txt, signoff_a20.txt: consoles of runs A18
+  to A20.
 - patches/read_path_v9.patch: the read path's change of run V9, not in the
-  RTL (run_repairs.rst section 4).
+  RTL, which applies at commit 81102f1 (run_repairs.rst section 4).
 - signoff_a15.txt, signoff_a15_paths.txt, signoff_b16.txt,
   signoff_b16_paths.txt: console and worst paths of runs A15 and B16 on R12;
   signoff_a16.txt, signoff_b17.txt: console of runs A16 and B17 on R12.

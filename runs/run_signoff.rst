@@ -594,7 +594,7 @@ rebuilt          4 of 4: the committed LEF and Liberty of B0 equal those built
 ================ ============================================================
 
 11 Run A17: whole run of revision A0 on layout R12
-=================================================
+==================================================
 
 Run A17 is ``signoff run signoff/ojai_vmw.toml --record -j 6`` on layout R12
 (built from commit 355fcfe), started at commit e5da243, whose later commits
@@ -638,8 +638,8 @@ rebuilt          4 of 4: the committed LEF and Liberty of A0 equal those built
 
 VDD's drop rose from 1.31% in release 1.0 (A7) to 2.42%, 0.08 points under
 the limit. Its worst point is a port buffer at the west edge (x = 1.4 um,
-y = 44.6 um), one of those that the routed repair of R12 added. The cause
-was not studied further in this session.
+y = 44.6 um), one of the input-port buffers that placement inserts (section
+13 gives the cause).
 
 12 Runs B18 to B21: revision B0 on layout R12
 =============================================
@@ -681,3 +681,78 @@ drc, lvs         128 of 640 windows, 0 violations, 95,740 markers in the 14
 rtl, equiv       1,001 of 64,522 compare points rest on 20,000 random cycles
 rebuilt          4 of 4: the committed LEF and Liberty of B0 equal those built
 ================ ============================================================
+
+13 Run B22: revision B0 signed off on layout R12, and runs A18 and A19
+======================================================================
+
+Run B22 is ``signoff run signoff/ojai_vmw_b0.toml --record -j 8`` on layout
+R12 (built from commit 355fcfe), started at commit 317c0d4, whose misses run
+counts the walk rate in steady state (runs/run_repairs.rst, run V10). It
+ran alone on the machine but for a CI trial (15:41 to 16:29 UTC), eqcheck of
+both revisions and run A19, from 15:09 to 18:45 UTC, and ended in
+``SIGNOFF PASS`` with 30 checks passed; antenna, levels and faults had
+nothing to judge, and record wrote its 17 figures to runs/signoff.csv (runs/signoff_b22.txt, runs/signoff_b22_paths.txt). Every
+check but the audit's four had ended after 2,815 s (mutants last), and the
+audit's checks at 12,915 s, 3 hours 35 minutes in all. The
+audit's functional mode wrote about 13 port entries a minute through the
+``pt_in_data`` ports and over 70 a minute through the others.
+
+================ ============================================================
+Check            B22 result
+================ ============================================================
+slack            39 of 39; clk_core +19.5 ps, clk_noc +8.6 ps at SS; hold
+                 +3.4 ps at FF (the figures of B21)
+clocks           16 of 16; clock-pin slew at TT 51.6 ps (at most 60); port
+                 registers within 27.1 ps (clk_core, at most 44.6) and 9.9
+                 ps (clk_noc, at most 40) of the mean at SS
+constrained      19 of 19; 90,142 timed endpoints; the resets are timed by
+                 set_max_delay alone
+exceptions       3 of 3; 13 exceptions, 3,440 excepted endpoints
+goals            5 of 5; die area 61,338.9 um2, clk_core period 0.8929 ns,
+                 miss rate 87%
+ir               VDD 2.48% at port_buffer29773 (x = 1.4 um, y = 44.6 um),
+                 VSS 1.67% (at most 2.5%)
+power            167.9 mW at TT on the bench workload
+bench, coverage  15 of 15 bench items; lines 98.5%, branches 97.8%
+mutants          26 of 30 and 19 of 20 caught, the survivors of A17
+drc, lvs         128 of 640 windows, 0 violations, 95,740 markers in the 14
+                 rules that are not judged; metal traced to the cells' pins
+rtl, equiv       1,001 of 64,522 compare points rest on 20,000 random cycles
+frozen           7 of 7: logic, pins, outline, clock tree, M8, V8, M9
+rebuilt          4 of 4: the committed LEF and Liberty of B0 equal those built
+================ ============================================================
+
+Runs A18 to A20 ran A0's checks that read the testbench again on the same
+layout after the misses run came to count in steady state, each with its own
+``--out``. A18 (``--only design,bench --record -j 2``) passed both and wrote
+A0's four bench figures to runs/signoff.csv (miss rate 86%, hit latency 5,
+1,000 hits a kilocycle, 48,002 bench cycles). A19 (``--only
+design,bench,coverage,mutants,gatesim,goals --record -j 4``) passed design,
+bench, coverage, gatesim (22 of 22) and mutants (26 of 30 and 19 of 20, the
+survivors of A17), and failed goals, because its die-area goal reads a
+figure of the placement check, which the run left out. A20 (``--only
+bench,placement,goals -j 2``) then passed all three, goals 4 of 4 (die area
+61,339 um2, miss rate 86%). With A17 they cover every check of A0 on the
+present testbench and layout.
+
+``make eqcheck`` and ``make eqcheck-b0`` proved A0's final netlist and
+B0's round-1 netlist of R12 equal to the RTL (``EQUIVALENT (exit 0)``, with
+``scan_en`` at 0). A CI trial of commit 8938a06 (clean clone, empty HOME,
+``.ci/run``) passed all 25 steps in 47.8 minutes, among them bench-contexts
+(422 s), ci-bench (15 bench items, 26 of 30 and 19 of 20 mutants),
+layout-check (A0 +12.7 / +7.6 ps) and layout-check-b0 (B0 +12.8 / +7.6 ps).
+
+The VDD drop of both revisions is local. Within 12 um of the west edge and
+between y = 40 and 50 um it averages 11.6 mV in A17 (2 to 3 mV elsewhere on
+that edge), and the worst node is there. A17's power report puts 1.17 mW in
+that strip, against 0.2 mW or less in each other 10 um of the edge's first
+12 um, from 420 port buffers (BUFx4), 386 of them on ``pt_in_data`` and
+``pt_in_side``. Those pins lie between y = 2 and 44 um, beside the region
+of the zero detector and first pass-through stage (x = 1.1 to 91.1 um, y =
+1.1 to 39.8 um, flow/floorplan.tcl). flow/place.tcl inserts the port
+buffers after the region is made, so they are not its members and placement
+keeps them out of it, stacked above its top edge. The IR report's current
+file shows as many grid vias per 10 um there as along the rest of the edge.
+Adding those buffers to the region would change the layout of both
+revisions, and was not done.
+
