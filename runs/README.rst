@@ -40,6 +40,9 @@ R13    V9 patch global route   -64.8        +4.2         +0.9 / +7.2   --       
        on       (trial, 4                                                         after
        81102f1  threads)                                                          detailed
                                                                                   route
+R14    patch on repair (A0)    -4.4         -8.0         +3.1 / +5.6   0          0         -- / 71%
+       4c8df2b  (trial, 8
+                threads)
 ====== ======== ============== ============ ============ ============= ========== ========= ===============
 
 Sign-off runs, each named in runs/run_signoff.rst. Each A run is
@@ -182,6 +185,9 @@ slvt-check.
   to A20.
 - patches/read_path_v9.patch: the read path's change of run V9, not in the
   RTL, which applies at commit 81102f1 (run_repairs.rst section 4).
+- patches/input_buffers_region_r14.patch: the pass-through input buffers in
+  the input region, the change of trial layout R14, not in the flow, which
+  applies at commit 4c8df2b (run_signoff.rst section 13).
 - signoff_a15.txt, signoff_a15_paths.txt, signoff_b16.txt,
   signoff_b16_paths.txt: console and worst paths of runs A15 and B16 on R12;
   signoff_a16.txt, signoff_b17.txt: console of runs A16 and B17 on R12.

@@ -737,7 +737,10 @@ present testbench and layout.
 
 ``make eqcheck`` and ``make eqcheck-b0`` proved A0's final netlist and
 B0's round-1 netlist of R12 equal to the RTL (``EQUIVALENT (exit 0)``, with
-``scan_en`` at 0). A CI trial of commit 8938a06 (clean clone, empty HOME,
+``scan_en`` at 0). The project's own checks of ``make signoff`` (xcheck,
+scan-sim, clock-report, clock-report-b0, formal, frozen-check,
+eco-changes-cases and slvt-check-final) passed again on R12 at commit
+4c8df2b, with SLVT shares of 13.79% (A0) and 13.81% (B0). A CI trial of commit 8938a06 (clean clone, empty HOME,
 ``.ci/run``) passed all 25 steps in 47.8 minutes, among them bench-contexts
 (422 s), ci-bench (15 bench items, 26 of 30 and 19 of 20 mutants),
 layout-check (A0 +12.7 / +7.6 ps) and layout-check-b0 (B0 +12.8 / +7.6 ps).
@@ -754,5 +757,34 @@ buffers after the region is made, so they are not its members and placement
 keeps them out of it, stacked above its top edge. The IR report's current
 file shows as many grid vias per 10 um there as along the rest of the edge.
 Adding those buffers to the region would change the layout of both
-revisions, and was not done.
+revisions, so it was tried only in a scratch worktree (layout R14).
+
+Layout R14 is ``make final THREADS=8`` with
+runs/patches/input_buffers_region_r14.patch, which applies at commit
+4c8df2b and makes each ``pt_in_*`` port buffer a member of the input region
+as it is inserted (flow/place.tcl). Its routing ended with no violation,
+and ``signoff run signoff/ojai_vmw.toml --only power,ir,slack -j 8`` on it,
+in the worktree with its own build folder, gave:
+
+================ =================== =====================================
+Figure           R12 (A17)           R14 (trial)
+================ =================== =====================================
+VDD drop         2.42%, 16.9 mV at   1.93%, 13.5 mV at a clock leaf buffer
+                 port_buffer29773    (x = 1.7 um, y = 40.2 um)
+VSS drop         1.62%               1.44%
+power at TT      164.8 mW            163.7 mW
+setup, clk_core  +23.2 ps            +6.5 ps (sign-off), -4.4 ps at the
+                                     repair stage
+setup, clk_noc   +8.6 ps             -10.9 ps, axi_arready to the
+                                     read-address clock gate's enable
+hold at FF       +3.4 ps             +2.7 ps
+================ =================== =====================================
+
+The drop at the west edge falls from 11.6 mV to 4.6 mV on average between
+y = 40 and 50 um, and its worst is now at the region's top edge, where the
+clock leaf buffers stand. The changed placement moved the AXI input
+``axi_arready``, whose path was already the tightest port path of R12 at
++8.6 ps, to a miss of 10.9 ps, so R14 is not a layout that can be handed
+over. The patch stays outside the flow for the next layout of both
+revisions.
 
