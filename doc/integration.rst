@@ -8,8 +8,10 @@ page entries through a three-level tree in DRAM. The chip places two copies,
 one per host complex. Revision A0 runs ``clk_core`` at 1.08 GHz (925.9 ps),
 revision B0 at 1.12 GHz (892.9 ps) on the same outline, pins and power grid.
 Both run ``clk_noc`` at 1.25 GHz (800 ps). The hand-off is layout R12
-(commit 355fcfe), signed off in both revisions by the whole runs A17 (A0)
-and B22 (B0); views/ holds its LEF and Liberty (README sections 2 and 3).
+(commit 355fcfe); views/ holds its LEF and Liberty. Revision A0 is signed
+off by its release run A21 (``make signoff``). Revision B0 has passed the
+whole sign-off run B22 but its release run has not been run, so B0 is not
+yet signed off (README sections 2 and 3).
 Against release 1.0 (commit d2d7e86), the design handed over before, the
 ports differ in two ways: most pins have moved along
 their edges, and each reset port now also reaches its domain's handshake

@@ -125,6 +125,9 @@ A19    R12      design, bench, coverage, mutants, gatesim, goals       5 passed;
 A20    R12      bench, placement, goals (8938a06)                      3 passed, SIGNOFF PARTIAL; goals 4 of 4
 B22    R12, B0  whole run (317c0d4), --record -j 8                     SIGNOFF PASS, 30 checks; setup +19.5 /
                                                                        +8.6 ps, hold +3.4 ps, IR 2.48%
+A21    R12      release run: ``make signoff SIGNOFF_REVISIONS=a0``     SIGNOFF PASS, 30 checks, 188 min;
+                from a clean clone of b41f766 (``--release``, -j 8)    own checks passed; setup +23.2 /
+                                                                       +8.6 ps, hold +3.4 ps, IR 2.42%
 ====== ======== ====================================================== =======================================
 
 Bench figures come from run A5: hit_per_kcycle 1000, hit_latency_cycles 5,
@@ -165,7 +168,8 @@ slvt-check.
   split clock leaf, and the sign-off runs (R4 to R6, S1, A1 to A6, B1 to
   B12; B0 is signed off by B11 in section 8; the release runs A7 and B12
   in sections 9 and 10; run A17 on R12 in section 11, runs B18 to B21
-  in section 12, run B22 and runs A18 to A20 in section 13).
+  in section 12, run B22 and runs A18 to A20 in section 13, the release
+  run A21 on R12 in section 14).
 - signoff_a3.txt to signoff_b12.txt: each run's console
   output; release_a7.txt and release_b12.txt: the end of the release runs'
   ``make signoff`` output (the verdict and the project's own layout checks); signoff_a3_paths.txt, signoff_b3_paths.txt, signoff_a5_paths.txt,
@@ -183,6 +187,10 @@ slvt-check.
   signoff_b22.txt, signoff_b22_paths.txt: those of run B22;
   signoff_a18.txt, signoff_a19.txt, signoff_a20.txt: consoles of runs A18
   to A20.
+- signoff_a21.txt, signoff_a21_paths.txt, signoff_a21_memory.txt: console,
+  worst paths and the machine's used memory of the release run A21;
+  release_a21.txt: the end of its ``make signoff`` output (the verdict and
+  the project's own layout checks).
 - patches/read_path_v9.patch: the read path's change of run V9, not in the
   RTL, which applies at commit 81102f1 (run_repairs.rst section 4).
 - patches/input_buffers_region_r14.patch: the pass-through input buffers in

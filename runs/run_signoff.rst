@@ -788,3 +788,62 @@ clock leaf buffers stand. The changed placement moved the AXI input
 over. The patch stays outside the flow for the next layout of both
 revisions.
 
+
+14 Run A21: release run of revision A0 on layout R12
+====================================================
+
+Run A21 is ``make signoff SIGNOFF_REVISIONS=a0 THREADS=8`` in a clean clone
+of commit b41f766 with the specification's lock beside it (lock 2 of 2),
+alone on the machine. The target cleaned the build and built both
+revisions and their views at 8 threads (20:46 to 21:05 UTC); the
+synthesized netlist and both final DEFs had the same sha256 as those of
+layout R12 in the working build, both GDS files differed from those only
+in the dates of their library and structure headers (compared with those
+dates blanked), and rebuilt found the committed LEF and Liberty equal to
+those built. It then ran ``signoff run
+signoff/ojai_vmw.toml --release -j 8`` (21:05 to 00:13, 188 minutes),
+which ended in ``SIGNOFF PASS`` with 30 checks passed; frozen, antenna,
+levels and faults had nothing to judge (runs/signoff_a21.txt). The
+project's own checks then all passed (00:13 to 00:16): xcheck (0 unknown
+values in 2,061 core and 2,386 noc samples), scan-sim (16 chains, 21,032
+bits, no mismatch), clock-report and clock-report-b0 (6 of 6 each), formal
+(smtbmc z3 k-induction and abc pdr), frozen-check, eco-changes-cases and
+slvt-check-final (13.79% and 13.81%), and the target printed ``signoff: all
+passed`` (runs/release_a21.txt).
+
+Every check but the audit's four had ended after 2,451 s (mutants last);
+the audit's checks ended at 11,302 s. Used memory reached 35,461 MB at
+21:10, while the timing sessions were open, and held at about 18,800 MB
+through the audit; at 21:48 its main process held 10.0 GB and each of the
+two audit processes 4.3 GB (runs/signoff_a21_memory.txt).
+
+================ ============================================================
+Check            A21 result
+================ ============================================================
+slack            39 of 39; clk_core +23.2 ps, clk_noc +8.6 ps at SS; hold
+                 +3.4 ps at FF (runs/signoff_a21_paths.txt, the same paths
+                 and figures as A17's, line for line)
+clocks           16 of 16; clock-pin slew at TT 51.6 ps (at most 60); port
+                 registers within 27.2 ps (clk_core, at most 46.3) and 9.9
+                 ps (clk_noc, at most 40) of the mean at SS
+constrained      19 of 19; 90,142 timed endpoints
+exceptions       3 of 3; 13 exceptions, 3,440 excepted endpoints
+goals            4 of 4; die area 61,339 um2, miss rate 86%, hit latency 5
+                 cycles, 1,000 hits a kilocycle
+ir               VDD 2.42% at port_buffer29773 (x = 1.4 um, y = 44.6 um),
+                 VSS 1.62% (at most 2.5%)
+power            164.8 mW at TT on the bench workload, 135.3 mW of it in the
+                 macros
+bench, coverage  15 of 15 bench items; lines 98.5%, branches 97.8%
+mutants          26 of 30 and 19 of 20 caught; survivors 1, 3, 14 and 27 of
+                 the whole draw and 109 of the control draw
+drc, lvs         128 of 640 windows, 0 violations, 95,743 markers in the 14
+                 rules that are not judged; metal traced to the cells' pins
+rtl, equiv       1,004 of 64,522 compare points rest on 20,000 random cycles
+rebuilt          4 of 4: the committed LEF and Liberty of A0 equal those built
+================ ============================================================
+
+Revision B0's release run (``make signoff SIGNOFF_REVISIONS=b0``) has not
+been run on R12. Started after A21, it would end about 3.5 hours later,
+after the session's time, and the two runs do not fit side by side in the
+machine's memory (runs B18 and B19, section 12).
