@@ -149,7 +149,9 @@ steps in 48.4 minutes (2,905 s) alone on the machine. A CI trial of commit
 passed all 24 steps in 61.8 minutes (3,706 s), among them ci-bench (15 bench
 items, 26 of 30 and 19 of 20 mutants), layout-check and layout-check-b0 (A0
 +12.7 / +7.6 ps, B0 +12.8 / +7.6 ps, the same as the build of R12) and
-slvt-check.
+slvt-check. A CI trial of commit 05420f1 (clean clone, empty
+HOME, ``.ci/run``), after run A21, passed all 25 steps in 55.3 minutes
+(3,315 s) alone on the machine.
 
 2 Records
 =========
